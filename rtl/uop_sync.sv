@@ -1,5 +1,6 @@
 module uop_sync #(
-  parameter logic RESET_VALUE = 1'b0
+  parameter logic RESET_VALUE = 1'b0,
+  parameter bit   ASYNC_RESET = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -10,13 +11,27 @@ module uop_sync #(
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
-    end else begin
-      stage1 <= d;
-      stage2 <= stage1;
+  // the test access port's synchronisers reset asynchronously, so they are
+  // defined while tck is stopped
+  if (ASYNC_RESET) begin : g_async
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage1 <= RESET_VALUE;
+        stage2 <= RESET_VALUE;
+      end else begin
+        stage1 <= d;
+        stage2 <= stage1;
+      end
+    end
+  end else begin : g_sync
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage1 <= RESET_VALUE;
+        stage2 <= RESET_VALUE;
+      end else begin
+        stage1 <= d;
+        stage2 <= stage1;
+      end
     end
   end
 
