@@ -39,7 +39,7 @@ package uop_pkg;
   // fetch-target queue and uop queue
   localparam int FTQ_DEPTH = 8;
   localparam int SLOTS = 8;
-  localparam int UQ_CREDITS = 32;
+  localparam int UQ_CREDITS = 64;
 
   // test
   localparam int BANK_CHAINS = 2;
