@@ -13,7 +13,8 @@ BIST.
 
 There are two levels. The partition ``uop_bank`` is hardened once and placed
 eight times. The top ``uop_cache`` holds the eight banks and the logic of the
-spine between them.
+spine between them. The ports, the registers and the outcome wherever two
+requests meet are given in the interface manual.
 
 Addresses, lines and pointers
 -----------------------------
@@ -54,11 +55,12 @@ line's valid bit is a flop in the bank (64 sets by 2 ways). It is cleared by
 the core reset and by invalidation, so a lookup after reset never depends on
 the contents of the macros.
 
-A line pointer names a line by place: bank in bits [9:7], set in bits [6:1]
-and way in bit [0]. Pointer 0 names the line fetched after this one and
-pointer 1 the line after that. The line at stream position ``p`` is correctly
-trained when its pointer group holds pointer valid set, pointer 0 naming the
-line delivered at ``p+1`` and pointer 1 the line delivered at ``p+2``.
+A line pointer names a line by place, with the bank in bits [9:7], the set in
+bits [6:1] and the way in bit [0]. Pointer 0 names the line fetched after
+this one and pointer 1 the line after that. The line at stream position
+``p`` is correctly trained when its pointer group holds pointer valid set,
+pointer 0 naming the line delivered at ``p+1`` and pointer 1 the line
+delivered at ``p+2``.
 
 A line matches a fetch target when the line is valid, its tag parity is
 correct, and its whole 48-bit start address equals the target. The bank and
@@ -138,10 +140,10 @@ else:
 A lookup at position ``p`` is issued only if all of these hold in that cycle:
 
 * ``p`` is at most two past the newest target received, so that no more than
-  two windows can ever wait for their targets;
-* the uop credits left, less four for each window in flight (issued and not
-  yet sent to the uop queue), cover four more uops;
-* no miss is waiting for a fill, no BIST is running and the core is out of
+  two windows can ever wait for their targets.
+* The uop credits left, less four for each window in flight (issued and not
+  yet sent to the uop queue), cover four more uops.
+* No miss is waiting for a fill, no BIST is running and the core is out of
   reset.
 
 Check
@@ -178,7 +180,7 @@ position ``p`` is delivered, the line at ``p-2`` is due for training if its
 stored pointer group differs from its correct value or has a parity error.
 Training writes the whole pointer group, with its parity, through the write
 port of the line's 64x64 macro, under a mask that leaves the rest of the word.
-At most one training is sent per cycle; when two are due, the older line's is
+At most one training is sent per cycle. When two are due, the older line's is
 sent and the other is dropped.
 
 A training is not sent when a fill into the line's bank and set was in the
@@ -224,11 +226,11 @@ Redirects
 A redirect at the pins in cycle ``r`` is captured at the end of that cycle and
 acts in cycle ``r+1``:
 
-* the fetch-target queue is emptied, and the redirect address is entered at
-  position 0;
-* every lookup in flight, the hold, the window registers, a saved pointer
-  pair, a waiting miss and the training history are cleared;
-* the redirect lookup is issued.
+* The fetch-target queue is emptied, and the redirect address is entered at
+  position 0.
+* Every lookup in flight, the hold, the window registers, a saved pointer
+  pair, a waiting miss and the training history are cleared.
+* The redirect lookup is issued.
 
 Targets accepted in cycle ``r`` are discarded. The branch predictor withdraws
 a target that was not accepted, and the next target that it sends is the one
@@ -256,6 +258,28 @@ waiting for such a fill therefore re-issues, misses again and sends a new
 miss request. Lookups already read before the invalidation may still deliver
 their windows, so software that changes code follows the invalidation with a
 redirect.
+
+Latency
+~~~~~~~
+
+The redirect latency is counted from the cycle in which the redirect is at
+the pins to the cycle in which its first window is at the ``uq_`` ports.
+
+====== ========= ==========================================================
+cycle  stage     work on the redirect
+====== ========= ==========================================================
+r      IN        redirect at the pins, captured at the end of the cycle
+r+1    IS        lookup driven to the bank, macros read at the end
+r+2    RD        tag compare of both ways, pointers to IS, response register
+r+3    CK        crossbar, check against position 0, window registers
+r+4    AL        alignment, slot registers
+r+5    ports     first window valid at the ``uq_`` ports
+====== ========= ==========================================================
+
+The count is five cycles against the specification's limit of six. It holds
+from idle as well, because the redirect register, the IS state and the banks'
+lookup registers run on the free clock and each gated group downstream has
+its enable registered one cycle ahead of its first capture.
 
 Clocks, resets and modes
 ------------------------
@@ -299,72 +323,495 @@ scan shift  ``shift`` scan paths at 100 MHz, ``scan_en`` and ``test_mode`` at 1
 memory BIST ``bist``  BIST paths through the collars at 900 MHz, select held
 =========== ========= =========================================================
 
+In the shift mode every clock runs at 10 ns.
+
 Memory BIST
 -----------
 
 The BIST sequencer in the top drives all 48 macros at once with March C-:
-write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1
-down; read 1 and write 0 down; read 0. Each macro has a collar that takes the
-macro from the function, writes the background to every bit and compares every
-bit read, keeping a sticky fail flag. The sequencer is started by an AHB-Lite
-write or by the test access port. While it runs, the block accepts no fetch
-target, redirect or fill, and issues no lookup. When it ends, every line is
-invalidated, since the test has overwritten the macros.
+write 0 up, then read 0 and write 1 up, read 1 and write 0 up, read 0 and
+write 1 down, read 1 and write 0 down, and read 0. Each macro has a collar
+that takes the macro from the function, writes the background to every bit
+and compares every bit read, keeping a sticky fail flag. The sequencer is
+started by an AHB-Lite write or by the test access port. While it runs, the
+block accepts no fetch target, redirect or fill, and issues no lookup. When it
+ends, every line is invalidated, since the test has overwritten the macros.
 
-Test
-----
+A collar registers the sequencer's request in cycle ``t``, drives the macro
+in ``t+1`` and compares a read's data in ``t+2``. The 64x64 macros are written
+through their write port and read through their read port. The pipeline's
+``bist_active`` rises four cycles before the first macro access and falls
+after the final invalidation.
 
-Full scan with synchronous resets. The top has 16 core-clock chains, each
-running through one of the two chains of one bank, balanced within 10 %, and
-one chain for the fabric clock's flops. Chains stay in one clock domain. The
-test access port's flops stay out of the chains.
-
-Registers
+Floorplan
 ---------
 
-The AHB-Lite slave decodes ``ahb_haddr[7:0]`` and answers every access with
-no wait state except those to core registers. A core register access crosses
-to the core clock and back by a handshake, with ``ahb_hreadyout`` low until
-it completes. Every access is taken as a 32-bit word. An access to an address
-not listed, or to a core register while the core is in reset, gets the
-two-cycle ERROR response. Writes to read-only registers are ignored.
+Top
+~~~
 
-======= =============== ====== ====== ==============================================
-offset  name            domain access contents
-======= =============== ====== ====== ==============================================
-0x00    ID              fabric RO     0x554F_4301
-0x04    FABRIC_STATUS   fabric RO     bit 0: the core is in reset
-0x08    CONTROL         core   WO     bit 0: invalidate; bit 1: start BIST; bit 2:
-                                      clear the counters; reads 0
-0x0C    BIST_STATUS     core   RO     bit 0: busy; bit 1: done; bit 2: passed
-0x10    BIST_FAIL0      core   RO     fail flags of banks 0 to 3, bank ``b`` macro
-                                      ``m`` at bit ``6b+m``
-0x14    BIST_FAIL1      core   RO     fail flags of banks 4 to 7, bank ``b`` macro
-                                      ``m`` at bit ``6(b-4)+m``
-0x18    WINDOWS         core   RO     windows delivered
-0x1C    CONFLICTS       core   RO     bank conflicts at issue
-0x20    REISSUES        core   RO     re-issues after a failed check
-0x24    MISSES          core   RO     misses that waited for a fill
-======= =============== ====== ====== ==============================================
+The eight banks stand in two rows of four on either side of a horizontal
+spine that holds the top's logic. The north row is placed upright and the
+south row mirrored about the x axis, so both rows have their pin edge on the
+spine and keep one pin order. Channels between banks are at most 10 um wide,
+and each die edge has a strip of rows for the port buffers. The top is routed
+on M1 to M7, and M8 and M9 carry power only.
 
-Macro ``m`` of a bank is numbered: 0 and 1 for way 0's data macros (uops 0-1
-and 2-3), 2 and 3 for way 1's, 4 for way 0's metadata macro and 5 for way 1's.
-The counters are 32 bits and wrap. BIST_STATUS passed is set when the run is
-done and no fail flag is set.
+Data flows west to east along the spine. Fetch targets and redirects enter at
+the west. The issue hub sits at the centre with the check stage and the fill
+register. The response crossbar is an AND-OR chain that each column joins on
+its way east, and the alignment crossbar and slot registers sit at the east
+end behind the ``uq_`` pins. Fills enter on the north edge over the middle
+banks and reach the spine on M7 over the north row. The AHB-Lite and test
+buses come up from the south on M7 in the same way.
 
-Test access port
-----------------
+===== ============================================= ===== ==========
+edge  ports                                         pins  layers
+===== ============================================= ===== ==========
+west  ``ft_``, ``redir_``                           158   M4, M6
+east  ``uq_``                                       1,036 M4, M6
+north ``fill_``                                     614   M5, M7
+south ``ahb_``, ``hclk``, ``hresetn``, test,        151   M5, M7
+      ``clk`` and ``rst_n`` at the centre
+===== ============================================= ===== ==========
 
-The port follows the IEEE 1149.1 state machine, with a 4-bit instruction
-register that reads 0b0001 in Capture-IR. ``tdo`` changes on the falling edge
-of ``tck``. Test-Logic-Reset selects IDCODE.
+Partition
+~~~~~~~~~
 
-=========== ====== ================================================================
-instruction code   data register
-=========== ====== ================================================================
-IDCODE      0x1    32 bits, 0x10C0_0001
-BIST_START  0x8    1 bit; Update-DR with a 1 requests a BIST run
-BIST_RESULT 0x9    51 bits captured in Capture-DR: bit 0 busy, bit 1 done, bit 2
-                   passed, bits [50:3] the 48 fail flags as in BIST_FAIL0 and 1
-BYPASS      0xF    1 bit; every other code also selects BYPASS
-=========== ====== ================================================================
+The bank is a 3:2 rectangle with all pins on the long edge that faces the
+spine, routed on M1 to M6. The four 64x256 macros stand in a row along the
+edge away from the spine, in two mirrored pairs whose pin edges face a shared
+channel. The two 64x64 macros stand at the middle of the pin edge beside the
+loop's pins, and the fill buffer, way mux, response register and collars fill
+the band between. If the loop cannot close with the data macros on the far
+edge, they move to the pin edge and the wires from the pins pass over them on
+M5 and M6.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The macro sizes are those of the PDK's abstracts.
+
+===================== ============== ========= ======== ==============
+macro                 size (um)      area um2  per bank area per bank
+===================== ============== ========= ======== ==============
+``fakeram7_64x256``   33.25 x 46.80  1,556.1   4        6,224.4
+``fakeregfile_64x64`` 8.36 x 28.00   234.1     2        468.2
+total                                                   6,692.6
+===================== ============== ========= ======== ==============
+
+The bank's cells are estimated at about 21,000 cells and 3,500 um2, so the
+bank holds about 10,193 um2. Utilisation counts cells and macros over the
+core, and at 54 % the core needs 18,875 um2. A 3:2 rectangle of that area is
+168.3 by 112.2 um, and the outline is taken as 168 by 112 um (18,816 um2,
+54.2 %), snapped to the row and site grid. The cell area is an estimate, and
+the outline is fixed at RTL freeze from the first synthesis.
+
+The row of data macros takes 133 um of the 168 um width, which leaves 35 um
+for the two shared pin channels and the halos. The band between the data
+macros and the pin edge is 65.2 um tall.
+
+The bank has 1,270 pins (655 inputs and 615 outputs), of which 579 are the
+response and 561 the fill. At twice the track pitch the 168 um edge offers
+2,333 places on M3 (72 nm) and 1,750 on M5 (96 nm), so the pins take about
+31 % of the 4,083 places.
+
+The spine's height is set by its horizontal wires at the cut beside the issue
+hub:
+
+==================================================== =======
+wires at the cut                                     count
+==================================================== =======
+response, two windows of 512 bits                    1,024
+fill distribution                                    570
+check (metadata, hit and way of two responses)       150
+lookup, pointer, training and BIST of the far banks  480
+fetch targets and redirect from the west pins        156
+total                                                2,380
+==================================================== =======
+
+The horizontal layers give 27.8 tracks per um on M2 (36 nm pitch), 20.8 on M4
+(48 nm) and 15.6 on M6 (64 nm). Half of M2 is left to the spine's own cells,
+and about 17 % of M4 and M6 goes to supply straps, which leaves about 44
+tracks per um. Filled to 70 %, the wires need 2,380 / (44 x 0.70) = 77 um,
+so the spine starts at 77 um. The response chain and the loop's wires stay on
+M4 and M6.
+
+The top's width is four banks of 168 um, three channels of 10 um and port
+strips of 9 um at the west and east edges, 720 um in all. Its height is two
+banks of 112 um, the spine and strips of 2 um at the north and south edges,
+305 um in all. The ratio is 2.36 to 1. Both figures follow the bank and spine
+estimates and are fixed at RTL freeze.
+
+The east edge is the densest. Its 1,036 ``uq_`` pins lie within the spine's
+77 um, where M4 and M6 offer about 2,800 places at the track pitch. They use
+37 % of them, or 74 % at twice the pitch, so the east end is the first place
+to check in the top's global route. The 614 ``fill_`` pins over the two middle
+banks reach the spine on M7 across 346 um of the north row, about 5,400
+tracks, and use about 11 % of them.
+
+Timing
+------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5 % OCV.
+
+Pointer loop
+~~~~~~~~~~~~
+
+The worst case launches in a west bank and captures at the farthest 64x256
+macro of an east bank. Its wire runs from the middle of the west bank's pin
+edge along the spine to the hub (about 270 um), on to the middle of the far
+east bank (about 270 um), across the spine twice (about 80 um) and into that
+bank to the far data macro's address pins (about 110 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - part
+     - ps
+   * - 64x64 read, clock to data (estimate, typical-only view, 10 % derate)
+     - 240
+   * - way mux in the launching bank
+     - 45
+   * - wire, about 730 um repeated on M6
+     - 328
+   * - pointer select over eight banks
+     - 65
+   * - bank enable and set, redirect folded in
+     - 70
+   * - drive to the bank's ``lk_`` pins
+     - 25
+   * - fill and collar mux in one level, fan-out to six macros
+     - 60
+   * - macro address setup (estimate, typical-only view, with derate)
+     - 55
+   * - uncertainty 35, 5 % OCV on data and unshared clock, skew between banks
+     - 115
+   * - total
+     - 1,003
+
+The loop takes 1,003 ps of the 1,111 ps cycle, a margin of 108 ps. The margin
+holds only with the loop's cells in SLVT and its long wires on M6. With RVT
+cells the loop misses by about 150 ps. The macro figures rest on typical-only
+views, so the total is an estimate until the placed timing of the loop
+replaces it.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are measured from the mean clock arrival at the registers, in ns of
+the port's clock. Every input, clocks too, is driven by
+``BUFx4_ASAP7_75t_R``, and each output drives 5 fF. Those of the top's
+functional ports are the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 38
+
+   * - top port
+     - direction
+     - budget (ns)
+     - reason
+   * - ``ft_*``
+     - input
+     - 0.45
+     - the branch predictor's timing
+   * - ``redir_*``
+     - input
+     - 0.61
+     - the back end's timing
+   * - ``fill_*`` inputs, ``fill_req_ready`` included
+     - input
+     - 0.56
+     - the decoders' timing
+   * - ``uq_*``, except ``uq_credit``
+     - output
+     - 0.50
+     - the uop queue's timing
+   * - ``ahb_*``
+     - input, output
+     - 1.25 of ``hclk``
+     - the fabric's timing
+   * - ``ft_ready``, ``fill_ready``
+     - output
+     - 0.55
+     - registered and gated only by the reset and the gate state, and the
+       sender needs the rest of the cycle
+   * - ``fill_req_valid``, ``fill_req_addr``
+     - output
+     - 0.50
+     - straight from a register, like the slots
+   * - ``uq_credit``
+     - input
+     - 0.50
+     - captured beside the pins in the free-clock credit register
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - input
+     - 2.0 of the 10 ns shift clock
+     - shift mode only, with ``scan_en`` and ``test_mode`` held at 0 by case
+       analysis in ``func`` and ``bist``
+   * - ``scan_out``
+     - output
+     - 2.0 (shift)
+     - tester strobe
+   * - ``tms``, ``tdi``
+     - input
+     - 2.0 of ``tck``
+     - tester timing
+   * - ``tdo``
+     - output
+     - 2.0 of ``tck``
+     - launched on the falling edge
+   * - ``rst_n``, ``hresetn``, ``trst_n``
+     - asynchronous
+     - max delay 1.0
+     - ``set_max_delay -ignore_clock_latency`` into the synchronisers (for
+       ``trst_n`` into the asynchronous resets of the test access port),
+       with ``set_false_path -hold``
+
+The partition's budgets are derived from the loop budget at SS with the
+1.111 ns period and 35 ps uncertainty. They are the specification's and are
+not locked. The scan ports are timed as at the top, and all partition inputs
+are driven by ``BUFx4_ASAP7_75t_R`` with all outputs driving 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - bank port
+     - direction
+     - budget (ns)
+     - reason
+   * - ``nl_valid``, ``nl_ptr0``, ``nl_ptr1``
+     - output
+     - 0.78
+     - The metadata read (240) and way mux (45) leave about 300 ps inside the
+       bank (1,111 - 780 - 35 = 296). The rest of the loop up to the next
+       bank's pins (wire, select, enable and drive, 488 ps) plus margin is
+       outside.
+   * - ``lk_en``, ``lk_set``, ``lk_way``, ``lk_by_addr``, ``lk_key``
+     - input
+     - 0.80
+     - The loop reaches the bank's pins at about 773 ps, and margin brings
+       it to 800. The mux level (60) and the macro setup (55) remain.
+   * - ``rsp_*``
+     - output
+     - 0.85
+     - The response crossbar chain and the check in the top take most of the
+       cycle.
+   * - ``fl_valid``, ``fl_set``, ``fl_key``, ``fl_count``, ``fl_uops``,
+       ``fl_invalidate``, ``tr_*``
+     - input
+     - 0.55
+     - The fill register and the training logic sit in the spine, and the
+       wire crosses half the top.
+   * - ``fl_done``, ``fl_done_set``
+     - output
+     - 0.60
+     - credit return to the fill register
+   * - ``bist_*`` inputs
+     - input
+     - 0.55
+     - registered in the collar
+   * - ``bist_fail``
+     - output
+     - 0.55
+     - registered in the sequencer
+   * - ``rst_n``
+     - input
+     - 0.55
+     - the top's synchronised reset, a timed synchronous input
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+At most 35 % of the cells at each level may be SLVT. The loop's cells are SLVT
+by design, about 150 in each bank and about 1,400 in the top (8 % of its
+17,000 cells). These counts are estimates from the loop's bit count and
+repeater spacing and are fixed at RTL freeze. Every other cell is RVT unless
+timing repair needs otherwise.
+
+Clock structure
+---------------
+
+The core clock enters at the centre of the south edge, runs up the middle
+channel to the spine centre and branches along the spine to each bank's clock
+pin (the middle of its pin edge) and to the top's groups. The bank's own tree
+is accounted for when the top's tree is balanced, so that the banks' and the
+top's registers see one mean arrival.
+
+Leaf gating cannot meet the idle limit, so the clock is gated near the root.
+Every gate is an ICG behind ``uop_clock_gate``, with ``scan_en`` on its test
+pin. Every gate's enable is registered one cycle ahead, so no gate enable lies
+on the loop, and all gates are held open while the core reset is asserted,
+because the resets are synchronous.
+
+=================== ==================================================
+root gate           flops behind it
+=================== ==================================================
+IN                  fetch-target queue
+fill register       the top's fill register and bank credits
+CK                  hold, window registers, check and training state
+AL                  slot registers
+BIST                sequencer
+bank read           response register (enable: the registered ``lk_en``)
+bank fill           write buffer, valid and replacement flops, training
+bank BIST           collars
+=================== ==================================================
+
+The bank's fill gate is the one exception. ``fl_valid``, ``fl_invalidate``
+and ``tr_valid`` come without warning, so its enable takes them directly,
+together with registered terms for an occupied buffer, a pending training and
+the registered ``lk_en``. The three inputs leave registers in the spine and
+reach the bank by 0.55 ns, and the gate sits at the bank's clock pin, so the
+enable is off the loop and has about 300 ps to spare.
+
+What must capture without warning stays on the free clock: the redirect and
+credit-return capture registers, the IS state, each bank's lookup registers,
+the core-side synchronisers and the gate-enable registers themselves. These
+are about 500 of some 29,700 core-clock flops (about 3,100 in each bank and
+4,900 in the top, estimated from the register list and fixed at RTL freeze),
+under 2 %. Even with the few hundred fabric-clock flops ungated, the free
+flops stay under 3 %, against the target of at least 95 % of flops behind
+gates.
+
+``ft_ready`` and ``fill_ready`` are low while their group's gate is closed,
+and a valid seen at the pins opens it, so the first fetch target or fill after
+idle takes one more cycle. The macro clocks are free, and a macro is enabled
+only by its chip enable, so no macro is enabled while the block is idle. The
+fabric and test clocks drive only the AHB-Lite slave and the test access port,
+which sit in the spine above the south pins.
+
+Power grid and IR drop
+----------------------
+
+The bank's grid has M1 and M2 rails with M5 and M6 straps over the macros,
+and its supply pins are its M6 straps. The top's own rows use the same rails
+and straps. The top adds M7 straps over the banks and an M8 and M9 mesh fed
+from bumps on a 50 um grid.
+
+The static drop of 3 % per rail at 1.25 times full-load power is shared as
+1.0 % for the bank and 2.0 % for the top, since the drops of the two levels
+add. Static drop is linear in current, so the limits read 0.8 % for the bank
+and 1.6 % for the top at full-load power (5.6 mV and 11.2 mV at the typical
+corner's 0.70 V).
+
+Full load is two lookups to different banks plus a fill to a third bank,
+every cycle, with each 64x256 access at 4.0 mW and each 64x64 access at
+1.5 mW. A lookup reads six macros (19.0 mW) and a fill writes two data macros
+and one metadata macro (9.5 mW), so the macros take 47.5 mW at full load. The
+bank is judged at its own full load, a read of all six macros every cycle
+(19.0 mW of macros).
+
+Scan
+----
+
+The design has full scan with synchronous resets. The top has 16 core-clock
+chains, each running through one of the two chains of one bank, balanced
+within 10 %, and one chain for the fabric clock's flops. Chains stay in one
+clock domain. The test access port's flops stay out of the chains.
+
+========= ============ ==================================== ===============
+chain     clock        path                                 flops
+========= ============ ==================================== ===============
+0 to 15   ``clk``      top segment, then chain ``k mod 2``  about 1,860
+                       of bank ``k/2`` (rounded down)
+16        ``hclk``     AHB-Lite slave and fabric halves     a few hundred
+========= ============ ==================================== ===============
+
+Chain ``k`` enters at ``scan_in[k]`` and leaves at ``scan_out[k]`` on the
+south edge. Each core chain holds about 1,560 bank flops and about 300 top
+flops, so one load takes about 1,860 shift cycles (18.6 us at 10 ns). The
+counts are estimates and are fixed at RTL freeze. The flow replaces the flops
+with scan flops and stitches the chains after placement. The clock gates are
+held open in shift through their test pin.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - value
+     - judged by
+   * - core clock
+     - 900 MHz (1.111 ns), uncertainty 35 ps setup and 8 ps hold
+     - signoff timing
+   * - fabric clock
+     - 400 MHz (2.5 ns), uncertainty 75 ps setup and 8 ps hold
+     - signoff timing
+   * - scan shift
+     - 100 MHz
+     - signoff timing, scan shift simulation
+   * - memory BIST
+     - at 900 MHz, passing on the final netlist
+     - signoff timing in ``bist``, testbench run ahb_bist_tap on the final
+       netlist
+   * - corners
+     - SS 0.63 V 100 C with 5 % OCV, hold also at FF
+     - signoff timing
+   * - next-line pointer loop
+     - one cycle
+     - placed timing of the loop, then signoff timing
+   * - throughput
+     - two windows per cycle with the predicted pair in different banks
+     - testbench run workload, ``FIGURE windows_per_cycle`` at least 2.0
+   * - bank conflict
+     - one window lost per conflict
+     - testbench run conflict, ``FIGURE windows_lost_per_conflict`` at most
+       1.0
+   * - fill
+     - one cycle in a bank that is not being read
+     - testbench run miss_fill
+   * - redirect latency
+     - at most 6 cycles with no conflict (5 by design)
+     - testbench run redirect, ``FIGURE redirect_latency_cycles``
+   * - input delay
+     - fetch targets 450 ps, fills 560 ps, redirect 610 ps
+     - signoff port budgets
+   * - output delay
+     - uop slots 500 ps
+     - signoff port budgets
+   * - AHB-Lite
+     - 1.25 ns in both directions
+     - signoff port budgets
+   * - idle power
+     - standard-cell power at most 15 % of full load
+     - power of the idle and full-load runs
+   * - one-window power
+     - standard-cell power at most 60 % of full load
+     - power of the one-window and full-load runs
+   * - clock gating
+     - at least 95 % of flops behind gates, no macro enabled when idle
+     - netlist count, power of the idle run
+   * - static IR drop
+     - at most 3 % per rail at 1.25 times full load, bumps on a 50 um grid
+       (0.8 % bank and 1.6 % top at full load)
+     - signoff IR at each level
+   * - SLVT
+     - at most 35 % of cells at each level
+     - netlist count at each level
+   * - utilisation
+     - 54 % in the partition
+     - signoff placement figures
+   * - channels
+     - at most 10 um at the top
+     - floorplan check
+   * - shapes
+     - top about 2.5 to 1, partition 3:2 with all pins on one long edge
+     - floorplan check
+   * - routing layers
+     - top M1 to M7 with M8 and M9 for power only, partition M1 to M6
+     - signoff routing
+   * - size
+     - about 185,000 instances and 48 macros as placed (about 21,000 cells
+       in each bank and 17,000 in the top)
+     - first synthesis cell count
+   * - capacity
+     - 4,096 uops (8 banks, 64 sets, 2 ways, 4 uops)
+     - by construction
+   * - test
+     - full scan with synchronous resets
+     - scan shift simulation
