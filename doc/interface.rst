@@ -525,7 +525,8 @@ way ``repl[set]``:
   parity, count, offset, tag} through the write port with the mask all ones
 * ``valid[set][way]``, which is set, and ``repl[set]``, which is flipped
 
-``fl_done`` pulses with ``fl_done_set`` in that cycle. ``fl_invalidate``
+``fl_done`` pulses with ``fl_done_set`` in the next cycle. An entry whose set
+is being read in RD is held for that cycle. ``fl_invalidate``
 clears all 128 valid flops at the end of its cycle and marks stale the
 buffered entries and a fill accepted in the same cycle. A stale entry is
 drained in order without writing, one in each cycle whether or not the bank is
@@ -537,7 +538,8 @@ Training
 A ``tr_valid`` pulse leaves one pending training, and a newer one replaces
 it. The bank writes it through the metadata write port, with the mask on bits
 [63:42] and bit 63 the XOR of ``tr_ptrs``, at the end of the first cycle in
-which no fill is written and ``bist_en`` is low. It is dropped in any of
+which no buffered fill is ready to be written and ``bist_en`` is low. A fill
+held back by a read still holds the training back. It is dropped in any of
 these cases:
 
 * a fill into the same set is in the buffer when it arrives
@@ -639,11 +641,12 @@ its set depends on when the fill is written:
      - re-issue
    * - ``t+2`` (CK)
      - reads the old line, ``rsp_fill_match`` is 1 if the fill was buffered
-       in ``t+1``
-     - re-issue, since ``fl_done`` for the set is seen in CK
+       in ``t+1``, and the top has sent it since ``t+1`` otherwise
+     - re-issue
    * - ``t+3`` or later
      - reads the old line
-     - wait, ended by a re-issue in the cycle after ``fl_done``
+     - wait, ended by a re-issue in the cycle after ``fl_done``, which comes
+       one cycle after the write
 
 The last column applies when the window fails and came from an address-driven
 lookup of its own target. Any other window that fails is re-issued. A lookup
@@ -659,9 +662,11 @@ A fill written between a lookup's read and its check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rows ``t+1`` and ``t+2`` above cover it. A fill written at the end of RD
-was held in the buffer during RD, so ``rsp_fill_match`` is 1, and a fill
-written in the CK cycle is reported by ``fl_done`` in that cycle. Either makes
-CK re-issue. A later write ends the wait. No fill into the set can therefore
+was held in the buffer during RD, so ``rsp_fill_match`` is 1. A fill written
+in the CK cycle was either held during RD or sent by the top after it, and the
+top counts both. Either makes CK re-issue. A later write ends the wait through
+its ``fl_done``, which arrives in the cycle after the write, when the wait has
+already begun. No fill into the set can therefore
 be written without the missing lookup seeing it, so fetch never waits for a
 fill that has already been written.
 

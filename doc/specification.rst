@@ -160,13 +160,15 @@ limit above guarantees that it never overflows.
   younger lookup in flight is squashed, and CK requests a re-issue of that
   position for the next cycle.
 * When the window that fails came from an address-driven lookup of its own
-  target's address, the line is missing from the bank. If the bank had a fill
+  target's address, the line is missing from the bank. CK requests a re-issue,
+  which will find the line or the buffered fill again, if the bank held a fill
   for that set in its buffer during the lookup's RD cycle (``rsp_fill_match``),
-  or writes a fill into that set in this cycle, CK requests a re-issue, which
-  will find the line or the buffered fill again. Otherwise the block waits for
-  a fill into that bank and set and sends one miss request with the target's
-  address. The wait ends, with a re-issue, in the cycle after the bank reports
-  a fill written or dropped in that set, or on a redirect.
+  if the top has sent a fill into that bank and set since that RD cycle, or if
+  the bank reports a fill written into that set in this cycle. Otherwise the
+  block waits for a fill into that bank and set and sends one miss request with
+  the target's address. The wait ends, with a re-issue, in the cycle after the
+  bank reports a fill written or dropped in that set, on an invalidation, or on
+  a redirect.
 
 A redirect lookup that fails is re-issued from the redirect address in the
 same way, so a wrong line pointer costs a re-issue and never a wrong window.
@@ -186,7 +188,9 @@ sent and the other is dropped.
 A training is not sent when a fill into the line's bank and set was in the
 bank's buffer during the line's RD cycle, or was sent to the bank after it,
 because the fill may have replaced the line. In the bank, a pending training
-waits for a cycle in which no fill is written. It is dropped if a fill into the
+waits while a buffered fill is ready to be written, even in a cycle in which a
+read holds the fill back, so that the write port's address and data never
+depend on ``lk_en``. It is dropped if a fill into the
 same set is buffered or accepted before it is written, if the line's valid bit
 is clear, or if an invalidation arrives.
 
@@ -210,10 +214,13 @@ fill is passed on in this cycle.
 
 The bank's write buffer holds ``FILL_DEPTH`` fills (4, accepted from 2 to 6)
 in arrival order. The oldest is written in any cycle in which the bank is not
-read and no BIST runs, into the way that the set's replacement bit names. It
-writes both data macros of the way and the whole metadata word, with the
-pointer group cleared, and sets the line's valid bit. The bank reports the
-write (``fl_done`` with its set) in that cycle and returns the entry's credit.
+read, no BIST runs and the bank is not in the RD cycle of a read of the same
+set, into the way that the set's replacement bit names. It writes both data
+macros of the way and the whole metadata word, with the pointer group
+cleared, and sets the line's valid bit. The bank reports the write
+(``fl_done`` with its set) in the next cycle and returns the entry's credit
+with it. The report is registered because the write's own cycle depends on
+``lk_en``, which arrives too late to reach the top in the same cycle.
 
 Each set's replacement bit names its next victim. A fill into way ``w`` and a
 read that matches in way ``w`` both set it to the other way. A fill is written
