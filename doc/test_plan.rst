@@ -1,0 +1,169 @@
+Test plan
+=========
+
+The top-level testbench ``uop_cache_tb`` drives the block only at its pins
+and checks it against a reference model written from the specification. The
+banks are tested where they stand. The design is simulated with Verilator
+(``--binary --timing``), and the macros use the models in ``sim/``. Each run
+is selected by ``+test=NAME``, prints what it checks, and ends with
+``BENCH PASS`` only when every check held.
+
+Testbench
+---------
+
+The testbench contains the following parts.
+
+==================== ==============================================================
+part                 function
+==================== ==============================================================
+drivers              fetch targets, redirects, fills, uop-queue credits and the
+                     miss-request ready, driven on the falling edge of ``clk``
+decoder model        answers each accepted miss request with the line for that
+                     address four cycles later, and can be silenced
+uop queue model      holds 64 uops, returns credits one cycle after it receives
+                     slots, or slowly, randomly, or not at all
+AHB-Lite master      single transfers, with wait states and the two-cycle ERROR
+test access port     IEEE 1149.1 sequences on ``tck``, which can be stopped
+monitor              samples every output on the rising edge of ``clk``
+reference model      ``uop_model`` in ``tb/uop_model.sv``
+==================== ==============================================================
+
+A line's contents are a function of its start address, so the window that
+every target must receive is known. Each uop carries the line's address and
+its own index, which makes a wrong, lost, repeated or reordered uop visible
+in the message. The reference model records every fill that the block
+accepts and applies the replacement rule where it leaves no choice. A line
+must be present when it was the last fill into its set, or when its set has
+had at most two fills since the last invalidation. A line must be absent when
+it has not been filled since the last invalidation or core reset. In every
+other case either outcome is accepted.
+
+Checks
+------
+
+The monitor makes these checks in every run.
+
+=============================== =================================================
+check                           rule
+=============================== =================================================
+window contents                 every valid slot holds the next uop of the line
+                                whose start address is the oldest undelivered
+                                target, in position order, with each window
+                                whole and at most two windows per cycle
+slot valids                     a run from slot 0
+redirect                        slots in cycles r and r+1 may come from the old
+                                path, and from r+2 on only from the new one
+stale lines                     no window for a line that must be absent, later
+                                than 12 cycles after the invalidation (40 where
+                                windows read earlier may wait in the hold)
+reset cycles                    ``ft_ready``, ``fill_ready``, ``uq_valid`` and
+                                ``fill_req_valid`` are low in every cycle in
+                                which the synchronised core reset is asserted
+credits                         the uop queue never holds more than 64 uops
+BIST                            ``ft_ready`` and ``fill_ready`` stay low for 400
+                                cycles after the BIST is first seen busy
+miss request address            one of the next eight undelivered targets, and
+                                every older one is delivered within 8 cycles
+miss request hold               valid and address stay until accepted, also
+                                through a redirect
+one request per wait            a second request for the same address needs a
+                                redirect, a reset, an invalidation, its window,
+                                or a fill into its set accepted no earlier than
+                                40 cycles before the first request
+filled line                     no miss request for a line that must be present
+                                and was filled 40 or more cycles before
+counters                        after traffic stops, WINDOWS equals the windows
+                                delivered and MISSES the miss requests raised
+watchdog                        200,000 core cycles, and a limit on every wait
+=============================== =================================================
+
+The last rule is switched off where a test starves the fill buffer or
+injects a parity fault, since a fill may then wait longer than 40 cycles or
+be written into a failing way.
+
+Runs
+----
+
+==================== ======================================================= ========
+run                  what it covers                                          findings
+==================== ======================================================= ========
+workload             a 32-line loop alternating bank 0 and bank 1 is filled, R1
+                     trained over two passes and measured for 600 cycles
+                     with a fill into banks 2 to 7 in every cycle; prints
+                     ``windows_per_cycle``, ``fills_per_cycle`` and the
+                     measured phase (``power_from_ns``, ``power_to_ns``)
+conflict             a 25-line loop over all banks with two same-bank
+                     neighbours; prints ``windows_lost_per_conflict``, with
+                     the conflicts counted by the issue rule, and compares
+                     CONFLICTS
+redirect             latency from a long idle, with a stale way, to a        R5, R10
+                     trained line, in mid-stream with discarded targets in
+                     the redirect cycle, and during a miss wait with the
+                     request held; a wrong bank must cost a re-issue, and a
+                     missing line a miss request; prints
+                     ``redirect_latency_cycles``, which must be 5
+idle                 3,000 cycles with the clock running and no request,     R14
+                     with ``+no_access_after_ns=100``
+one_window           a 16-line loop in bank 0, so that every pair conflicts  R14
+                     and one lookup is issued per cycle, without fills
+misses               a plain miss after reset; a fill buffered while its     R4
+                     bank is read in every cycle, which must not lead to a
+                     miss request; fills sent 0 to 11 cycles after a
+                     redirect to their line with the decoder silent, so
+                     that a wait for a fill already written hangs; an
+                     invalidation while two fills wait in a busy bank,
+                     after which both lines must miss
+stream               targets that differ from the predicted line only in    R2, R3,
+                     set or only in bank; a trained line whose way is        R4
+                     refilled before its training is due, after which the
+                     refilled line must cause no re-issue; credits held
+                     back, returned one at a time and at random; targets
+                     arriving late and pausing; random traffic with
+                     redirects, wrong banks, duplicate fills and four lines
+                     per set, ending without a redirect (``+seed``)
+parity               ``+meta_parity_fault=u_bank2.u_meta0``; the line in
+                     the failing way must miss and be refilled
+resets               ``rst_n`` alone in mid-traffic followed by a target, a  R5, R6,
+                     redirect and a fill in its first cycle; ``hresetn``     R8
+                     alone during a waiting access, with an access in its
+                     first cycle and the pipeline running on; ``trst_n``
+                     alone in the middle of a scan, with IDCODE read from
+                     its first ``tck`` edge
+ahb                  every register, writes to read-only registers, ERROR    R6
+                     for unmapped addresses and during the core reset, the
+                     counters and their clear, invalidation, a passing BIST
+                     with a target and a fill held at the pins, and a core
+                     reset arriving during a waiting read and a waiting
+                     BIST start, which must not run
+tap                  reset with ``tck`` stopped, IDCODE, Capture-IR, BYPASS, R8
+                     an unassigned code, a passing BIST started from the
+                     port, and a start requested during the core reset,
+                     which must not run
+bist_fail            ``+ram_fault=u_bank3.u_data1``; BIST_STATUS, both fail
+                     registers and BIST_RESULT must flag that macro alone
+==================== ======================================================= ========
+
+The findings R7, R9, R11, R12 and R13 are covered outside the testbench, by
+the four-state simulation, placed timing, global routing, the cell count and
+the scan shift simulation.
+
+Running
+-------
+
+``tb/run.sh`` builds the testbench with the files listed in ``design.json``
+and runs every run, or those named on its command line, with logs in
+``build/bench/``. ``+trace`` prints every target, redirect, window, fill and
+miss request. All twelve runs take about one second of simulation together.
+
+Not covered
+-----------
+
+The testbench does not count re-issues exactly except in the refilled-line
+case, so a wrong but well-formed pointer elsewhere costs only throughput,
+which the workload and conflict figures show. The pointer parity bit is not
+corrupted by any run. The way that a first fill takes after reset is assumed
+to be way 0 when a redirect pointer is formed, and a wrong guess costs only a
+mispredicted successor. The parity run fetches only the faulty set's own
+line. The fault is permanent, and alternating that line with a line that
+hits in the other way steers every refill into the failing way, so the
+specified design livelocks.
