@@ -134,6 +134,9 @@ else:
 * An address-driven lookup gives its pointers from the way that matched, in
   its CK cycle, when it matched and its pointer group is valid. IS issues
   nothing in the cycle between, so the tag compare never lies on the loop.
+  When it did not match, IS issues nothing in its CK cycle either, since CK
+  will request a re-issue. The bank then has a cycle without a read in which
+  it can write the fill that the re-issue looks for.
 * When pointers are available but IS cannot issue (see below), they are saved
   and used in the first cycle in which IS can issue.
 

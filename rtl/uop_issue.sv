@@ -87,6 +87,7 @@ module uop_issue
   logic [SET_W-1:0]        request_set;
   logic                    request_way;
   logic                    request_issued;
+  logic                    youngest_missed;
 
   logic [BANKS-1:0]        select0;
   logic [BANKS-1:0]        select1;
@@ -120,6 +121,10 @@ module uop_issue
   assign conflict = go1 && ptr0[PTR_W-1 -: BANK_W] == ptr1[PTR_W-1 -: BANK_W];
   assign second = go1 & !conflict;
 
+  // an address-driven lookup that missed fails its check, so nothing is issued
+  // behind it; the bank then gets a free cycle to write the fill it waits for
+  assign youngest_missed = source == SOURCE_CHECK && (youngest & rsp_hit) == '0;
+
   // redirect, or an address-driven lookup of the next target
   always_comb begin
     if (redirect_pending) begin
@@ -129,7 +134,7 @@ module uop_issue
       request_way = redirect_ptr[0];
       lk_key = redirect_key;
     end else begin
-      request_valid = next_present & issue_ok0 & source != SOURCE_WAIT;
+      request_valid = next_present & issue_ok0 & source != SOURCE_WAIT & !youngest_missed;
       request_bank = next_target[OFFSET_W +: BANK_W];
       request_set = next_target[OFFSET_W + BANK_W +: SET_W];
       request_way = 1'b0;
