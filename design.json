@@ -88,7 +88,8 @@
   "model": "tb/uop_model.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "uop_bank"
   ],
   "platform": "asap7",
   "flow": {
