@@ -63,6 +63,7 @@ module uop_bank
   // lookup registers
   logic             read_q;
   logic [SET_W-1:0] read_set_q;
+  logic [SETS-1:0]  read_set_select_q;
   logic             read_way_q;
   logic             read_by_addr_q;
   logic [KEY_W-1:0] read_key_q;
@@ -72,12 +73,14 @@ module uop_bank
     if (!rst_n) begin
       read_q <= 1'b0;
       read_set_q <= '0;
+      read_set_select_q <= '0;
       read_way_q <= 1'b0;
       read_by_addr_q <= 1'b0;
       update_q <= 1'b0;
     end else begin
       read_q <= lk_en;
       read_set_q <= lk_set;
+      read_set_select_q <= SETS'(1) << lk_set;
       read_way_q <= lk_way;
       read_by_addr_q <= lk_by_addr;
       update_q <= read_q;
@@ -361,7 +364,7 @@ module uop_bank
   logic            data_hit;
 
   for (genvar way = 0; way < WAYS; way++) begin : gen_compare
-    assign read_valid[way] = line_valid_q[{1'(way), read_set_q}];
+    assign read_valid[way] = |(line_valid_q[way * SETS +: SETS] & read_set_select_q);
     assign tag_ok[way] = ~^meta_rdata[way][META_TAG_PARITY:0];
     assign way_match[way] = read_valid[way] & tag_ok[way] & (meta_rdata[way][META_OFFSET_LSB+OFFSET_W-1:0] == {read_key_q[OFFSET_W-1:0], read_key_q[KEY_W-1:OFFSET_W]});
   end
@@ -389,12 +392,15 @@ module uop_bank
   end
 
   // next-line pointers of the predicted way
+  // the set is decoded ahead of the edge so that the valid bit is an AND-OR of
+  // registers and reaches nl_valid no later than the metadata macro's data; the
+  // pointers are not masked, since the top ignores them while nl_valid is low
   logic [META_W-1:0] pointer_word;
 
   assign pointer_word = read_way_q ? meta_rdata[1] : meta_rdata[0];
   assign nl_valid = read_valid[read_way_q] & pointer_word[META_PTR_VALID];
-  assign nl_ptr0 = pointer_word[META_PTR0_LSB +: PTR_W] & {PTR_W{read_valid[read_way_q]}};
-  assign nl_ptr1 = pointer_word[META_PTR1_LSB +: PTR_W] & {PTR_W{read_valid[read_way_q]}};
+  assign nl_ptr0 = pointer_word[META_PTR0_LSB +: PTR_W];
+  assign nl_ptr1 = pointer_word[META_PTR1_LSB +: PTR_W];
 
   // collar side of each macro
   logic [DATA_MACROS-1:0]             collar_ce;
