@@ -63,7 +63,6 @@ module uop_bank
   // lookup registers
   logic             read_q;
   logic [SET_W-1:0] read_set_q;
-  logic [SETS-1:0]  read_set_select_q;
   logic             read_way_q;
   logic             read_by_addr_q;
   logic [KEY_W-1:0] read_key_q;
@@ -73,14 +72,12 @@ module uop_bank
     if (!rst_n) begin
       read_q <= 1'b0;
       read_set_q <= '0;
-      read_set_select_q <= '0;
       read_way_q <= 1'b0;
       read_by_addr_q <= 1'b0;
       update_q <= 1'b0;
     end else begin
       read_q <= lk_en;
       read_set_q <= lk_set;
-      read_set_select_q <= SETS'(1) << lk_set;
       read_way_q <= lk_way;
       read_by_addr_q <= lk_by_addr;
       update_q <= read_q;
@@ -292,6 +289,18 @@ module uop_bank
   logic [META_W-1:0]      train_meta;
 
   assign train_line_valid = line_valid_q[{train_way_q, train_set_q}];
+
+  // The valid bits of the set being read are captured with the lookup, with
+  // this edge's update applied as above, so that nl_valid waits on no mux.
+  logic [WAYS-1:0] read_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fl_invalidate)
+      read_valid_q <= '0;
+    else
+      for (int way = 0; way < WAYS; way++)
+        read_valid_q[way] <= line_valid_q[way * SETS + int'(lk_set)] | (done_live_q & (done_way_q == 1'(way)) & (done_set_q == lk_set));
+  end
   assign train_buffered = (|entry_train_match) | (fl_valid & (fl_set == tr_set));
   assign train_refilled = fl_valid & (fl_set == train_set_q);
 
@@ -364,7 +373,7 @@ module uop_bank
   logic            data_hit;
 
   for (genvar way = 0; way < WAYS; way++) begin : gen_compare
-    assign read_valid[way] = |(line_valid_q[way * SETS +: SETS] & read_set_select_q);
+    assign read_valid[way] = read_valid_q[way];
     assign tag_ok[way] = ~^meta_rdata[way][META_TAG_PARITY:0];
     assign way_match[way] = read_valid[way] & tag_ok[way] & (meta_rdata[way][META_OFFSET_LSB+OFFSET_W-1:0] == {read_key_q[OFFSET_W-1:0], read_key_q[KEY_W-1:OFFSET_W]});
   end
@@ -392,9 +401,7 @@ module uop_bank
   end
 
   // next-line pointers of the predicted way
-  // the set is decoded ahead of the edge so that the valid bit is an AND-OR of
-  // registers and reaches nl_valid no later than the metadata macro's data; the
-  // pointers are not masked, since the top ignores them while nl_valid is low
+  // the pointers are not masked, since the top ignores them while nl_valid is low
   logic [META_W-1:0] pointer_word;
 
   assign pointer_word = read_way_q ? meta_rdata[1] : meta_rdata[0];

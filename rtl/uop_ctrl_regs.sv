@@ -50,15 +50,18 @@ module uop_ctrl_regs
   logic [COUNTERS-1:0][31:0] counter;
 
   // reset crossing
+  // core_up is a register because it feeds the fabric side's synchroniser,
+  // which must never see the counter's decode glitch
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_hold <= '0;
-    end else if (core_hold != CORE_HOLD) begin
-      core_hold <= core_hold + 4'd1;
+      core_up <= 1'b0;
+    end else begin
+      if (core_hold != CORE_HOLD)
+        core_hold <= core_hold + 4'd1;
+      core_up <= core_hold == CORE_HOLD;
     end
   end
-
-  assign core_up = (core_hold == CORE_HOLD);
 
   uop_sync u_fabric_up_sync (
     .clk   (clk),
