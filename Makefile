@@ -1,0 +1,110 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES = 8
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+BANK = build/bank
+BANK_CONFIG = flow/uop_bank/config.mk
+BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(BANK_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(BANK)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+BANK_SDC = constraints/uop_bank_func.sdc constraints/uop_bank_common.sdc
+BANK_RTL = $(addprefix rtl/,uop_pkg.sv uop_clock_gate.sv uop_data_ram.sv uop_meta_ram.sv uop_data_collar.sv uop_meta_collar.sv uop_bank.sv)
+STAGE_DEPS = flow/scripts/load.tcl $(BANK_CONFIG) $(BANK_SDC)
+
+bank_stage = $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
+
+.PHONY: bank-synth bank-floorplan bank-place bank-views bank-early cache-synth cache-early \
+  ci-flow check-floorplan check-floorplan-fault clean-bank
+
+# bank synthesis
+bank-synth: $(BANK)/1_synth.v
+
+$(BANK)/1_synth.v: $(BANK_RTL) $(BANK_CONFIG) $(BANK_SDC)
+	$(BANK_ORFS) $(CURDIR)/$(BANK)/orfs/results/asap7/uop_bank/base/1_2_yosys.v
+	cp $(BANK)/orfs/results/asap7/uop_bank/base/1_2_yosys.v $@
+
+# bank floorplan
+bank-floorplan: $(BANK)/2_5_scan.odb
+
+$(BANK)/2_1_floorplan.odb: $(BANK)/1_synth.v flow/scripts/floorplan.tcl $(STAGE_DEPS)
+	$(call bank_stage,floorplan)
+
+$(BANK)/2_2_macros.odb: $(BANK)/2_1_floorplan.odb flow/scripts/macro_place.tcl $(STAGE_DEPS)
+	$(call bank_stage,macro_place)
+
+$(BANK)/2_3_taps.odb: $(BANK)/2_2_macros.odb flow/scripts/taps.tcl $(STAGE_DEPS)
+	$(call bank_stage,taps)
+
+$(BANK)/2_4_pdn.odb: $(BANK)/2_3_taps.odb flow/scripts/pdn.tcl $(STAGE_DEPS)
+	$(call bank_stage,pdn)
+
+$(BANK)/2_5_scan.odb: $(BANK)/2_4_pdn.odb flow/scripts/scan_swap.tcl $(STAGE_DEPS)
+	$(call bank_stage,scan_swap)
+
+# bank placement
+bank-place: $(BANK)/3_5_report.done
+
+$(BANK)/3_1_global.odb: $(BANK)/2_5_scan.odb flow/scripts/global_place.tcl $(STAGE_DEPS)
+	$(call bank_stage,global_place)
+
+$(BANK)/3_2_stitch.odb: $(BANK)/3_1_global.odb flow/scripts/scan_stitch.tcl $(STAGE_DEPS)
+	$(call bank_stage,scan_stitch)
+
+$(BANK)/3_3_resized.odb: $(BANK)/3_2_stitch.odb flow/scripts/resize.tcl $(STAGE_DEPS)
+	$(call bank_stage,resize)
+
+$(BANK)/3_4_place.odb: $(BANK)/3_3_resized.odb flow/scripts/detail_place.tcl $(STAGE_DEPS)
+	$(call bank_stage,detail_place)
+
+$(BANK)/3_5_report.done: $(BANK)/3_4_place.odb flow/scripts/report_place.tcl $(STAGE_DEPS)
+	$(call bank_stage,report_place)
+	touch $@
+
+# bank views for the top, one corner a session
+bank-views: $(BANK)/uop_bank.lef $(BANK)/uop_bank_slow.lib $(BANK)/uop_bank_typical.lib $(BANK)/uop_bank_fast.lib
+
+$(BANK)/uop_bank_%.lib: $(BANK)/3_4_place.odb flow/scripts/write_views.tcl $(STAGE_DEPS)
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$*
+
+$(BANK)/uop_bank.lef: $(BANK)/uop_bank_slow.lib
+
+bank-early: $(BANK)/3_4_place.odb
+	signoff run signoff/uop_bank.toml --early $(BANK)/3_4_place.odb --out build/signoff_early_bank
+
+# top synthesis, with the bank as a hardened block
+CACHE = build/cache
+CACHE_CONFIG = flow/uop_cache/config.mk
+CACHE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CACHE_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(CACHE)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+CACHE_SDC = constraints/uop_cache_func.sdc constraints/uop_cache_common.sdc
+CACHE_RTL = $(addprefix rtl/,uop_pkg.sv uop_sync.sv uop_reset_sync.sv uop_clock_gate.sv uop_ahb_slave.sv \
+  uop_ctrl_regs.sv uop_ctrl.sv uop_bist_seq.sv uop_tap.sv uop_fetch_queue.sv uop_issue.sv uop_response_xbar.sv \
+  uop_check.sv uop_align.sv uop_fill_dist.sv uop_credit.sv uop_cache.sv)
+
+cache-synth: $(CACHE)/1_synth.v
+
+$(CACHE)/1_synth.v: $(CACHE_RTL) $(CACHE_CONFIG) $(CACHE_SDC) $(BANK)/uop_bank.lef $(BANK)/uop_bank_slow.lib
+	$(CACHE_ORFS) $(CURDIR)/$(CACHE)/orfs/results/asap7/uop_cache/base/1_2_yosys.v
+	cp $(CACHE)/orfs/results/asap7/uop_cache/base/1_2_yosys.v $@
+
+cache-early: $(CACHE)/1_synth.v
+	signoff run signoff/uop_cache.toml --early $(CACHE)/1_synth.v --out build/signoff_early_cache
+
+# checks
+ci-flow: $(BANK)/3_2_stitch.odb
+	for mode in func shift bist; do \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
+	    CHECK_DB=$(CURDIR)/$(BANK)/3_2_stitch.odb CHECK_SDC=$(CURDIR)/constraints/uop_bank_$$mode.sdc || exit 1; \
+	done
+
+check-floorplan: $(BANK)/3_4_place.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(CURDIR)/$(BANK)/3_4_place.odb
+
+# a copy with one data macro turned must fail the floorplan check
+check-floorplan-fault: $(BANK)/3_4_place.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/turn_macro.tcl RUN_LOG_NAME_STEM=turn_macro \
+	  CHECK_DB=$(CURDIR)/$(BANK)/3_4_place.odb FAULT_DB=$(CURDIR)/$(BANK)/fault_turned_macro.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
+	  CHECK_DB=$(CURDIR)/$(BANK)/fault_turned_macro.odb
+
+clean-bank:
+	rm -rf $(BANK)/orfs $(BANK)/*.odb $(BANK)/*.v $(BANK)/*.lib $(BANK)/*.lef $(BANK)/*.png $(BANK)/*.done $(BANK)/reports

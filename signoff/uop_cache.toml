@@ -1,0 +1,220 @@
+include = "signoff/uop_cache.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cache/1_synth.v"
+odb = "build/cache/6_final.odb"
+gds = "build/cache/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/uop_cache_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/uop_cache_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/uop_cache_bist.sdc"]
+
+# the test access port's clock in the functional modes
+[[timing.clock]]
+name = "tck"
+modes = ["func", "bist"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# budgets that the specification sets beside the locked ones, in ns of each port's clock
+[[timing.port]]
+name = "ft_ready"
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fill_ready"
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fill_req_*"
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "uq_credit"
+input_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# scan ports are held or unused in the functional modes, and get the partition's control budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# the functional ports keep their budgets, in ns, in the shift mode
+[[timing.port]]
+name = "ft_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "redir_*"
+modes = ["shift"]
+input_ns = [0.0, 0.61]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "uq_*"
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# the bank, hardened once and placed eight times
+[[macro]]
+name = "uop_bank"
+lef = "build/bank/uop_bank.lef"
+gds = "build/bank/6_final.gds"
+lib = { slow = "build/bank/uop_bank_slow.lib", typical = "build/bank/uop_bank_typical.lib", fast = "build/bank/uop_bank_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after synthesis and stitches the chains after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "each raw reset reaches only its own two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trst_n"]
+to = ["u_tap.u_trst_sync.*"]
+reason = "trst_n is synchronised into the core, where it resets the core half of the BIST start crossing"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the test access port's flops asynchronously, so that the port is defined while tck is stopped"
+
+# AHB-Lite to core registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_slave.xfer_req", "u_ctrl.u_slave.fabric_hold*"]
+gated_by = ["u_ctrl.u_regs.core_hold*", "u_ctrl.u_regs.u_fabric_up_sync.q"]
+reason = "register request and the fabric's reset state, each into a two-flop synchroniser on clk, and the request's synchroniser is cleared while either side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_slave.xfer_write", "u_ctrl.u_slave.xfer_index*", "u_ctrl.u_slave.xfer_wdata*"]
+reason = "held by the fabric while the request is up, and read by the core only after the synchronised request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_regs.xfer_ack", "u_ctrl.u_regs.core_hold*"]
+gated_by = ["u_ctrl.u_slave.fabric_hold*", "u_ctrl.u_slave.u_core_up_sync.q"]
+reason = "acknowledge and the core's reset state, each into a two-flop synchroniser on hclk, and the acknowledge's synchroniser is cleared while either side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_regs.xfer_rdata*"]
+reason = "read data is written before the acknowledge rises and held until the request falls"
+
+# test access port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_toggle"]
+gated_by = ["u_tap.u_trst_sync.q"]
+reason = "BIST start toggle into a two-flop synchroniser on clk, cleared while trst_n is asserted"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_seq.busy", "u_bist_seq.done*"]
+reason = "BIST busy and done, each into a two-flop synchroniser on tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_seq.pass*", "u_bank*/bist_fail*"]
+reason = "pass and the fail flags are static while the synchronised done is set, and are captured only then"
