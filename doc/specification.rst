@@ -215,8 +215,8 @@ bank's write buffer, starting at ``FILL_DEPTH``, and holds a fill until its
 bank has a credit. ``fill_ready`` is high when the register is empty or its
 fill is passed on in this cycle.
 
-The bank's write buffer holds ``FILL_DEPTH`` fills (4, accepted from 2 to 6)
-in arrival order. The oldest is written in any cycle in which the bank is not
+The bank's write buffer holds ``FILL_DEPTH`` fills (6, chosen within the
+accepted 2 to 6 as described under Sizes) in arrival order. The oldest is written in any cycle in which the bank is not
 read, no BIST runs and the bank is not in the RD cycle of a read of the same
 set, into the way that the set's replacement bit names. It writes both data
 macros of the way and the whole metadata word, with the pointer group
@@ -415,6 +415,15 @@ core, and at 54 % the core needs 18,875 um2. A 3:2 rectangle of that area is
 168.3 by 112.2 um, and the outline is taken as 168 by 112 um (18,816 um2,
 54.2 %), snapped to the row and site grid. The cell area is an estimate, and
 the outline is fixed at RTL freeze from the first synthesis.
+
+The first synthesis measured the bank at 12,691 cells with ``FILL_DEPTH`` at
+4, each further entry adding about 1,800 cells. The depth closest to the
+planned 21,000 cells within the accepted range is therefore 6, at which the
+bank synthesises to 16,307 cells (2,157 um2 of standard cells) and places to
+18,307. At 54 % of the synthesised area the floorplan gives a core of 158.5 by
+105.3 um and a die of 160.7 by 107.5 um (1.50 to 1), smaller than the
+estimate because the cells are smaller than planned. The top's width and
+height below follow from this outline once the top is placed.
 
 The row of data macros takes 133 um of the 168 um width, which leaves 35 um
 for the two shared pin channels and the halos. The band between the data

@@ -290,16 +290,30 @@ module uop_bank
 
   assign train_line_valid = line_valid_q[{train_way_q, train_set_q}];
 
-  // The valid bits of the set being read are captured with the lookup, with
-  // this edge's update applied as above, so that nl_valid waits on no mux.
-  logic [WAYS-1:0] read_valid_q;
+  // The valid bits of the eight sets that share the read set's upper bits are
+  // captured with the lookup, with this edge's update applied as above. Only an
+  // 8:1 mux then lies on each side of the edge, since lk_set arrives at the end
+  // of the pointer loop and nl_valid starts it.
+  localparam int GROUP = 8;
+  localparam int GROUP_W = $clog2(GROUP);
+
+  logic [WAYS-1:0][GROUP-1:0] valid_group_q;
+  logic [WAYS-1:0]            group_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || fl_invalidate)
-      read_valid_q <= '0;
-    else
-      for (int way = 0; way < WAYS; way++)
-        read_valid_q[way] <= line_valid_q[way * SETS + int'(lk_set)] | (done_live_q & (done_way_q == 1'(way)) & (done_set_q == lk_set));
+    if (!rst_n || fl_invalidate) begin
+      valid_group_q <= '0;
+    end else begin
+      for (int way = 0; way < WAYS; way++) begin
+        valid_group_q[way] <= line_valid_q[way * SETS + GROUP * int'(lk_set[SET_W-1:GROUP_W]) +: GROUP];
+        if (done_live_q && done_way_q == 1'(way) && done_set_q[SET_W-1:GROUP_W] == lk_set[SET_W-1:GROUP_W])
+          valid_group_q[way][done_set_q[GROUP_W-1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar way = 0; way < WAYS; way++) begin : gen_read_valid
+    assign group_valid[way] = valid_group_q[way][read_set_q[GROUP_W-1:0]];
   end
   assign train_buffered = (|entry_train_match) | (fl_valid & (fl_set == tr_set));
   assign train_refilled = fl_valid & (fl_set == train_set_q);
@@ -373,7 +387,7 @@ module uop_bank
   logic            data_hit;
 
   for (genvar way = 0; way < WAYS; way++) begin : gen_compare
-    assign read_valid[way] = read_valid_q[way];
+    assign read_valid[way] = group_valid[way];
     assign tag_ok[way] = ~^meta_rdata[way][META_TAG_PARITY:0];
     assign way_match[way] = read_valid[way] & tag_ok[way] & (meta_rdata[way][META_OFFSET_LSB+OFFSET_W-1:0] == {read_key_q[OFFSET_W-1:0], read_key_q[KEY_W-1:OFFSET_W]});
   end

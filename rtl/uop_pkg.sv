@@ -34,7 +34,7 @@ package uop_pkg;
   localparam int META_PTR_PARITY = 63;
 
   // fill write buffer depth in each bank, accepted from 2 to 6
-  localparam int FILL_DEPTH = 4;
+  localparam int FILL_DEPTH = 6;
 
   // fetch-target queue and uop queue
   localparam int FTQ_DEPTH = 8;
