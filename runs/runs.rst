@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is one run of the flow from a committed or stated state of the
+repository. Placement runs time the design at SS with ideal clocks, wires
+estimated from placement, the 5 % derates and the 35 ps uncertainty; the
+SRAM figures rest on typical-only views and are estimates. Overflow and DRC
+counts come only from routed runs, and none has been made yet.
+
+===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
+run   level     source                        stage        WNS (ps)  TNS (ps)   hold (ps) overflow DRC   cells  area
+                                                                                                               (um2)
+===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
+B1    uop_bank  a488954, FILL_DEPTH 4         placed       -164.5    -3,364.3   -7.7      n/a      n/a   14,845 2,247.5
+B2    uop_bank  879f65c, FILL_DEPTH 4         placed       -70.3     -340.4     -6.8      n/a      n/a   15,027 2,293.0
+B3    uop_bank  cd316c6 with FILL_DEPTH 6     placed       -72.6     -406.7     +1.0      n/a      n/a   18,255 2,857.6
+B4    uop_bank  c8cbbe1                       placed       -24.8     -307.7     -6.5      n/a      n/a   18,307 2,869.5
+===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
+
+Cells and area count placed standard cells without the macros, taps and
+end caps. Hold is at FF with ideal clocks and is repaired after the clock
+tree, which these runs do not reach. The flow scripts of B1 to B3 are those
+committed in 497b027.
+
+Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
+`Fill buffer depth <fill_depth.rst>`_ (B2, B3).
