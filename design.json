@@ -71,7 +71,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=conflict",
+      "+test=conflict +no_access_after_ns=2000",
       "+test=redirect",
       "+test=idle +no_access_after_ns=100",
       "+test=one_window",
@@ -80,8 +80,8 @@
       "+test=parity +meta_parity_fault=u_bank2.u_meta0",
       "+test=resets",
       "+test=ahb",
-      "+test=tap",
-      "+test=bist_fail +ram_fault=u_bank3.u_data1"
+      "+test=tap +ram_fault=u_bank5.u_meta1",
+      "+test=bist_fail +ram_fault=u_ram"
     ]
   },
   "spec": "doc/specification.rst",

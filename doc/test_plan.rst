@@ -81,6 +81,42 @@ The last rule is switched off where a test starves the fill buffer or
 injects a parity fault, since a fill may then wait longer than 40 cycles or
 be written into a failing way.
 
+Some runs add checks of their own.
+
+=============================== =================================================
+check                           rule
+=============================== =================================================
+throughput                      the workload delivers at least two windows per
+                                cycle, and the conflict run loses at most one
+                                window per conflict
+redirect latency                the first window of a redirect to a line in the
+                                bank of its pointer is at the ``uq_`` ports five
+                                cycles after the redirect
+trained loop                    REISSUES does not change while a trained loop
+                                runs, also through credit stalls, late targets
+                                and redirects into it
+first cycle after reset         ``ft_ready`` and ``fill_ready`` are high in the
+                                first cycle after ``rst_n`` (resets run)
+idle after traffic              no macro is enabled after
+                                ``+no_access_after_ns``, which the conflict run
+                                reaches 1,000 cycles after its traffic has ended
+BIST flags                      the fail flags in BIST_FAIL0, BIST_FAIL1 and
+                                BIST_RESULT are exactly those of the macros that
+                                ``+ram_fault`` names
+=============================== =================================================
+
+The loops that count re-issues keep their lines in way 1. Line ``k`` of such
+a loop is placed in set ``(s + 37k) mod 64``, so that every set bit is seen
+at 0 and at 1 and a training written into a wrong set costs re-issues. A
+shadow line is filled into each set first, which puts the loop line in way 1.
+Every line of these loops holds four uops, so a window issued beyond the
+credits overruns the uop queue.
+
+A re-issue retrains the lines that pointed wrongly, but a lookup that reads
+such a line before its training is written still gets the old pointers. The
+pass after a change of the stream may therefore re-issue as well, and the
+runs count re-issues only from the pass after that.
+
 Runs
 ----
 
@@ -91,16 +127,21 @@ workload             a 32-line loop alternating bank 0 and bank 1 is filled, R1
                      trained over two passes and measured for 600 cycles
                      with a fill into banks 2 to 7 in every cycle; prints
                      ``windows_per_cycle``, ``fills_per_cycle`` and the
-                     measured phase (``power_from_ns``, ``power_to_ns``)
+                     measured phase (``power_from_ns``, ``power_to_ns``);
+                     fails below 2.000 windows per cycle or on a re-issue
 conflict             a 25-line loop over all banks with two same-bank
                      neighbours; prints ``windows_lost_per_conflict``, with
                      the conflicts counted by the issue rule, and compares
-                     CONFLICTS
+                     CONFLICTS; fails above 1.000 or on a re-issue; then
+                     idles with ``+no_access_after_ns=2000``
 redirect             latency from a long idle, with a stale way, to a        R5, R10
                      trained line, in mid-stream with discarded targets in
                      the redirect cycle, and during a miss wait with the
                      request held; a wrong bank must cost a re-issue, and a
-                     missing line a miss request; prints
+                     missing line a miss request; two loops trained in
+                     opposite orders in the two ways of the same sets, with
+                     redirects from idle and in mid-stream into the way 1
+                     loop, which must cost no re-issue; prints
                      ``redirect_latency_cycles``, which must be 5
 idle                 3,000 cycles with the clock running and no request,     R14
                      with ``+no_access_after_ns=100``
@@ -112,19 +153,29 @@ misses               a plain miss after reset; a fill buffered while its     R4
                      redirect to their line with the decoder silent, so
                      that a wait for a fill already written hangs; an
                      invalidation while two fills wait in a busy bank,
-                     after which both lines must miss
-stream               targets that differ from the predicted line only in    R2, R3,
+                     after which both lines must miss; both ways of all
+                     512 sets filled at one fill per cycle, with two fills
+                     of one set in consecutive cycles, every line fetched,
+                     then invalidated, after which each of the 1,024 lines
+                     must give a miss request
+stream               targets that differ from the predicted line only in     R2, R3,
                      set or only in bank; a trained line whose way is        R4
                      refilled before its training is due, after which the
                      refilled line must cause no re-issue; credits held
-                     back, returned one at a time and at random; targets
-                     arriving late and pausing; random traffic with
-                     redirects, wrong banks, duplicate fills and four lines
-                     per set, ending without a redirect (``+seed``)
+                     back, returned one at a time and at random, and
+                     targets arriving late and pausing, on a trained loop
+                     in way 1 that must cost no re-issue; the second line
+                     of a trained 8-line loop replaced by a line whose
+                     place differs in one pointer bit, for each of the ten
+                     bits, and put back, in a loop over seven banks and in
+                     one held in bank 0; random traffic with redirects,
+                     wrong banks, duplicate fills and four lines per set,
+                     ending without a redirect (``+seed``)
 parity               ``+meta_parity_fault=u_bank2.u_meta0``; the line in
                      the failing way must miss and be refilled
 resets               ``rst_n`` alone in mid-traffic followed by a target, a  R5, R6,
-                     redirect and a fill in its first cycle; ``hresetn``     R8
+                     redirect and a fill in its first cycle, with both       R8
+                     ready outputs high in that cycle; ``hresetn``
                      alone during a waiting access, with an access in its
                      first cycle and the pipeline running on; ``trst_n``
                      alone in the middle of a scan, with IDCODE read from
@@ -132,15 +183,20 @@ resets               ``rst_n`` alone in mid-traffic followed by a target, a  R5,
 ahb                  every register, writes to read-only registers, ERROR    R6
                      for unmapped addresses and during the core reset, the
                      counters and their clear, invalidation, a passing BIST
-                     with a target and a fill held at the pins, and a core
-                     reset arriving during a waiting read and a waiting
-                     BIST start, which must not run
+                     with a target and a fill held at the pins, a core
+                     reset in the middle of a BIST run, after which
+                     BIST_STATUS reads 0, a loop is filled and fetched and
+                     a new run passes, and a core reset arriving during a
+                     waiting read and a waiting BIST start, which must not
+                     run
 tap                  reset with ``tck`` stopped, IDCODE, Capture-IR, BYPASS, R8
-                     an unassigned code, a passing BIST started from the
-                     port, and a start requested during the core reset,
-                     which must not run
-bist_fail            ``+ram_fault=u_bank3.u_data1``; BIST_STATUS, both fail
-                     registers and BIST_RESULT must flag that macro alone
+                     an unassigned code, a BIST started from the port with
+                     ``+ram_fault=u_bank5.u_meta1``, which must flag that
+                     macro alone, and a start requested during the core
+                     reset, which must not run
+bist_fail            ``+ram_fault=u_ram``, a fault in all 48 macros;
+                     BIST_STATUS, both fail registers and BIST_RESULT must
+                     flag every one
 ==================== ======================================================= ========
 
 The findings R7, R9, R11, R12 and R13 are covered outside the testbench, by
@@ -153,15 +209,18 @@ Running
 ``tb/run.sh`` builds the testbench with the files listed in ``design.json``
 and runs every run, or those named on its command line, with logs in
 ``build/bench/``. ``+trace`` prints every target, redirect, window, fill and
-miss request. All twelve runs take about one second of simulation together.
+miss request. The twelve runs simulate about 36,000 core cycles and take
+about one second together, after a build of about 80 seconds.
 
 Not covered
 -----------
 
-The testbench does not count re-issues exactly except in the refilled-line
-case, so a wrong but well-formed pointer elsewhere costs only throughput,
-which the workload and conflict figures show. The pointer parity bit is not
-corrupted by any run. The way that a first fill takes after reset is assumed
+Re-issues are counted only in trained loops, in the refilled-line case and
+after pointer aliases. Elsewhere a wrong but well-formed pointer costs only
+throughput. The pointer parity bit is not corrupted by any run. The value of
+``ahb_hrdata`` outside the data phase of a read and the number of AHB-Lite
+wait states are not checked, since the interface manual does not define
+them. The way that a first fill takes after reset is assumed
 to be way 0 when a redirect pointer is formed, and a wrong guess costs only a
 mispredicted successor. The parity run fetches only the faulty set's own
 line. The fault is permanent, and alternating that line with a line that

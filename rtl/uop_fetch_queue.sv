@@ -118,7 +118,7 @@ module uop_fetch_queue
     if (!rst_n) begin
       head <= '0;
       received <= '0;
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
     end else begin
       head <= head_next;
       received <= received_next;

@@ -197,6 +197,8 @@ module uop_cache_tb;
   int    recent_fill_cycle[$];
   int    recent_fill_place[$];
 
+  bit    first_cycle_check = 1'b0;
+
   // BIST window in which no transfer may be accepted
   int bist_quiet_from = 0;
   int bist_quiet_until = 0;
@@ -492,8 +494,11 @@ module uop_cache_tb;
     check_bist_quiet();
     if (core_armed && core_in_reset && !core_was_in_reset)
       core_reset_seen();
-    if (core_armed && !core_in_reset && core_was_in_reset)
+    if (core_armed && !core_in_reset && core_was_in_reset) begin
       model.invalidate_end(cycle);
+      if (first_cycle_check && (ft_ready !== 1'b1 || fill_ready !== 1'b1))
+        fail($sformatf("ft_ready %b and fill_ready %b in the first cycle after the core reset", ft_ready, fill_ready));
+    end
     core_was_in_reset = core_armed && core_in_reset;
 
     track_redirect();
@@ -931,6 +936,28 @@ module uop_cache_tb;
     tap_expect_idcode("in the first cycle after trst_n");
   endtask
 
+  // fail flags that +ram_fault must raise, by the macro models' own match
+  function automatic logic [47:0] fault_flags();
+    string text;
+    string path;
+    logic [47:0] flags;
+    flags = '0;
+    if (!$value$plusargs("ram_fault=%s", text) || text.len() == 0)
+      return flags;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int macro = 0; macro < MACROS_PER_BANK; macro++) begin
+        if (macro < 4)
+          path = $sformatf("dut.u_bank%0d.u_data%0d.u_ram", bank, macro);
+        else
+          path = $sformatf("dut.u_bank%0d.u_meta%0d.u_ram", bank, macro - 4);
+        for (int start = 0; start + text.len() <= path.len(); start++)
+          if (path.substr(start, start + text.len() - 1) == text)
+            flags[MACROS_PER_BANK * bank + macro] = 1'b1;
+      end
+    end
+    return flags;
+  endfunction
+
   // memory BIST through the registers
   task automatic bist_by_ahb(output logic [31:0] status);
     model.invalidate_begin();
@@ -973,6 +1000,49 @@ module uop_cache_tb;
       loop.push_back(line_at(k % 2 == 0 ? bank_even : bank_odd, first_set + k / 2, tag + k, k % 16));
   endfunction
 
+  // A window of four uops takes all the credit reserved for it, so one
+  // window issued beyond the credits overruns the uop queue.
+  function automatic addr_t full_line(int bank, int set, int tag, int offset);
+    addr_t line;
+    line = line_at(bank, set, tag, offset);
+    for (int step = 1; line_count(line) != 2'd3; step++)
+      line = line_at(bank, set, tag + 'h100000 * step, offset);
+    return line;
+  endfunction
+
+  // Sets step by 37, so every set bit is seen at 0 and at 1. A shadow line
+  // filled first into each unused set puts the loop line in way 1.
+  function automatic void way1_loop(output addr_t loop[$], output addr_t shadows[$], input int banks[$],
+                                    input int length, input int first_set, input int tag);
+    int set;
+    loop.delete();
+    shadows.delete();
+    for (int k = 0; k < length; k++) begin
+      set = (first_set + 37 * k) % SETS;
+      loop.push_back(full_line(banks[k % banks.size()], set, tag + k, k % 16));
+      shadows.push_back(line_at(banks[k % banks.size()], set, tag + 'h800 + k, (k + 9) % 16));
+    end
+  endfunction
+
+  function automatic void rotate(output addr_t result[$], input addr_t loop[$], input int first, input int count);
+    result.delete();
+    for (int i = 0; i < count; i++)
+      result.push_back(loop[(first + i) % loop.size()]);
+  endfunction
+
+  task automatic read_reissues(output int value);
+    logic [31:0] data;
+    ahb_read(REG_REISSUES, data);
+    value = int'(data);
+  endtask
+
+  task automatic expect_reissues(input int earlier, input string what);
+    int now;
+    read_reissues(now);
+    if (now != earlier)
+      fail($sformatf("%s: %0d re-issues in a trained loop", what, now - earlier));
+  endtask
+
   function automatic int busy_span(int first, int last, output int windows, output int span);
     int begin_cycle;
     int end_cycle;
@@ -1000,6 +1070,7 @@ module uop_cache_tb;
     int    windows;
     int    span;
     int    fills;
+    int    reissues;
     real   start_ns;
     real   stop_ns;
     $display("workload: 32-line loop over banks 0 and 1, trained, with a fill to banks 2 to 7 every cycle");
@@ -1010,6 +1081,10 @@ module uop_cache_tb;
     stream_until(loop, 2 * length, 4000, "workload training");
     fill_background = 1'b1;
     stream_until(loop, 3 * length, 2000, "workload steady state");
+    fork
+      read_reissues(reissues);
+      stream_for(loop, 40);
+    join
 
     start = cycle + 1;
     start_ns = $realtime;
@@ -1028,10 +1103,13 @@ module uop_cache_tb;
       fail("workload: no window delivered in the measured phase");
     else
       $display("FIGURE windows_per_cycle %0.3f", real'(windows) / real'(span));
+    if (windows < 2 * span)
+      fail($sformatf("workload: %0d windows in %0d cycles, below two per cycle", windows, span));
     $display("FIGURE fills_per_cycle %0.3f", real'(fills) / real'(stop - start + 1));
     $display("FIGURE power_from_ns %0.1f", start_ns);
     $display("FIGURE power_to_ns %0.1f", stop_ns);
     wait_drained(2000, "workload drain");
+    expect_reissues(reissues, "workload");
     check_counters(0, 0);
   endtask
 
@@ -1046,6 +1124,8 @@ module uop_cache_tb;
     int    windows;
     int    span;
     int    conflicts;
+    int    reissues;
+    int    quiet_ns;
     logic [31:0] counter;
     $display("conflict: 25-line loop with two same-bank neighbours, windows lost per bank conflict");
     banks = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3, 3, 4, 5, 6, 7, 0, 1, 2, 2, 3, 4, 5, 6};
@@ -1055,6 +1135,10 @@ module uop_cache_tb;
     fill_lines(loop);
     start_loop(loop);
     stream_until(loop, 3 * length, 4000, "conflict training");
+    fork
+      read_reissues(reissues);
+      stream_for(loop, 40);
+    join
 
     start = cycle + 1;
     stream_for(loop, 300);
@@ -1076,12 +1160,25 @@ module uop_cache_tb;
       fail("conflict: no conflict in the measured phase");
     else
       $display("FIGURE windows_lost_per_conflict %0.3f", real'(2 * span - windows) / real'(conflicts));
+    if (2 * span - windows > conflicts)
+      fail($sformatf("conflict: %0d windows lost to %0d conflicts", 2 * span - windows, conflicts));
     wait_drained(2000, "conflict drain");
+    expect_reissues(reissues, "conflict");
     ahb_read(REG_CONFLICTS, counter);
     $display("conflict: CONFLICTS reads %0d", counter);
     if (int'(counter) < conflicts)
       fail($sformatf("CONFLICTS reads %0d, fewer than the %0d seen", counter, conflicts));
     check_counters(0, conflicts);
+
+    // Once its trainings are written the block is idle, and the macro models
+    // flag any enable after +no_access_after_ns.
+    if ($value$plusargs("no_access_after_ns=%d", quiet_ns)) begin
+      if ($realtime > real'(quiet_ns) - 100.0 * period_ns)
+        fail($sformatf("conflict: traffic still running at %0.1f ns, too close to the idle limit", $realtime));
+      while ($realtime < real'(quiet_ns) + 1000.0 * period_ns)
+        step();
+      $display("conflict: no macro enabled from %0d ns to %0.1f ns", quiet_ns, $realtime);
+    end
   endtask
 
   task automatic measure_redirect(input addr_t target, input logic [PTR_W-1:0] pointer, input addr_t followers[$],
@@ -1102,8 +1199,13 @@ module uop_cache_tb;
     addr_t missing;
     addr_t missing2;
     addr_t followers[$];
+    addr_t way1[$];
+    addr_t shadows[$];
+    addr_t way0[$];
     int    latency;
     int    worst;
+    int    first;
+    int    reissues;
     $display("redirect: latency from idle, with a stale way, in mid-stream, with a wrong bank, to a missing line");
     line = line_at(2, 5, 'h2000, 3);
     next1 = line_at(3, 6, 'h2001, 7);
@@ -1163,7 +1265,37 @@ module uop_cache_tb;
     step(20);
     wait_fills(200);
 
+    // Two trained loops share their sets, one in each way, and run in
+    // opposite orders. A redirect that takes its pointers from the wrong way,
+    // or a bank that reads the wrong data way, then costs re-issues.
+    way1_loop(way1, shadows, '{0, 6, 3, 5}, 16, 9, 'h2300);
+    fill_lines(shadows);
+    fill_lines(way1);
+    foreach (shadows[i])
+      way0.push_front(shadows[i]);
+    redirect(way0[0], make_ptr(way0[0], 0), way0[1:$]);
+    stream_until(way0, 3 * way0.size(), 4000, "way 0 loop training");
+    wait_drained(2000, "way 0 loop drain");
+    redirect(way1[0], make_ptr(way1[0], 1), way1[1:$]);
+    stream_until(way1, 3 * way1.size(), 4000, "way 1 loop training");
+    wait_drained(2000, "way 1 loop drain");
+    read_reissues(reissues);
+    for (int entry = 0; entry < 4; entry++) begin
+      first = (5 * entry + 2) % way1.size();
+      rotate(followers, way1, first + 1, 2 * way1.size() - 1 - first);
+      if (entry == 0)
+        step(100);
+      else
+        stream_for(way1, 20);
+      measure_redirect(way1[first], make_ptr(way1[first], 1), followers, entry != 0,
+                       $sformatf("to line %0d of a trained loop in way 1", first), 5, latency);
+      worst = latency > worst ? latency : worst;
+    end
+    expect_reissues(reissues, "redirects into a trained loop in way 1");
+
     $display("FIGURE redirect_latency_cycles %0d", worst);
+    if (worst != 5)
+      fail($sformatf("redirect latency %0d cycles, expected 5", worst));
     step(20);
     check_counters(1, 0);
   endtask
@@ -1208,7 +1340,11 @@ module uop_cache_tb;
     addr_t late;
     addr_t first_buffered;
     addr_t second_buffered;
+    addr_t every[$];
     int    start;
+    int    earlier;
+    int    first_fill;
+    int    last_fill;
     $display("misses: plain miss, a fill buffered behind a busy bank, fills racing the check, invalidation of buffered fills");
 
     // plain miss after reset, with no redirect
@@ -1273,8 +1409,83 @@ module uop_cache_tb;
     stale_window_margin = 12;
     if (!requests_for.exists(first_buffered) || !requests_for.exists(second_buffered))
       fail("a fill buffered at the invalidation was written: its line did not miss afterwards");
+
+    // Both ways of every set of every bank are filled at one fill per cycle,
+    // four to a bank in turn, so that two fills into one set are written in
+    // consecutive cycles.
+    invalidate_by_ahb();
+    for (int set = 0; set < SETS; set += 2)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int k = 0; k < 4; k++)
+          every.push_back(line_at(bank, set + k / 2, 'h10000 + 256 * bank + 2 * set + k, (set + bank + k) % 16));
+    start = cycle;
+    fill_lines(every);
+    first_fill = -1;
+    last_fill = -1;
+    for (int c = start; c <= cycle; c++) begin
+      if (fills_at.exists(c)) begin
+        if (first_fill < 0)
+          first_fill = c;
+        last_fill = c;
+      end
+    end
+    $display("misses: %0d fills accepted in %0d cycles", every.size(), last_fill - first_fill + 1);
+    if (last_fill - first_fill + 1 != every.size())
+      fail($sformatf("%0d fills took %0d cycles, not one per cycle", every.size(), last_fill - first_fill + 1));
+
+    // every line hits, then misses after an invalidation
+    foreach (every[i])
+      ft_pending.push_back(every[i]);
+    wait_drained(8000, "every line before the invalidation");
+    invalidate_by_ahb();
+    decoder_on = 1'b0;
+    foreach (every[i]) begin
+      earlier = requests_for.exists(every[i]) ? requests_for[every[i]] : 0;
+      redirect(every[i], make_ptr(every[i], i % 2), '{});
+      start = cycle;
+      while (!requests_for.exists(every[i]) || requests_for[every[i]] == earlier) begin
+        step();
+        if (cycle - start > 60) begin
+          fail($sformatf("line %h, written before the invalidation, gave no miss request after it", every[i]));
+          break;
+        end
+      end
+    end
+    decoder_on = 1'b1;
+    fill_q.push_back(every[every.size() - 1]);
+    wait_drained(1000, "last line after the invalidation");
     step(20);
     check_counters(0, 0);
+  endtask
+
+  // The lines that point to line 1 are retrained in the first pass after a
+  // change. A lookup read before its training is written still holds the
+  // old pointers, so the second pass may re-issue too, and no later pass may.
+  task automatic retrain_aliases(addr_t ring[$], addr_t aliases[$]);
+    addr_t pass[$];
+    int    reissues;
+    redirect(ring[0], make_ptr(ring[0], 0), ring[1:$]);
+    push_pass(ring);
+    push_pass(ring);
+    wait_drained(1000, "pointer alias training");
+    foreach (aliases[i]) begin
+      for (int change = 0; change < 2; change++) begin
+        pass = ring;
+        if (change == 0)
+          pass[1] = aliases[i];
+        push_pass(pass);
+        push_pass(pass);
+        wait_drained(1000, "pointer alias change");
+        read_reissues(reissues);
+        push_pass(pass);
+        push_pass(pass);
+        wait_drained(1000, "pointer alias retrained");
+        if (change == 0)
+          expect_reissues(reissues, $sformatf("line %h put into the loop", aliases[i]));
+        else
+          expect_reissues(reissues, $sformatf("line %h taken out of the loop", aliases[i]));
+      end
+    end
   endtask
 
   task automatic test_stream();
@@ -1293,6 +1504,11 @@ module uop_cache_tb;
     addr_t tail1;
     addr_t tail2;
     addr_t pool[$];
+    addr_t shadows[$];
+    addr_t ring[$];
+    addr_t single[$];
+    addr_t aliases[$];
+    int    reissues;
     logic [31:0] reissues_before;
     logic [31:0] now;
     int    seed;
@@ -1313,6 +1529,28 @@ module uop_cache_tb;
     wait_drained(1000, "alias retraining");
     redirect(start_line, make_ptr(start_line, 0), '{bank_alias, after});
     wait_drained(1000, "bank alias");
+
+    // Line 1 of a trained 8-line loop is replaced by a line whose place
+    // differs in one pointer bit. The first ring issues pairs, and the second
+    // is held in bank 0, so that every lookup comes from pointer 0 and every
+    // window is checked alone.
+    ring = '{line_at(3, 20, 'h4300, 1), line_at(0, 17, 'h4301, 2), line_at(5, 21, 'h4302, 3),
+             line_at(6, 22, 'h4303, 4), line_at(7, 23, 'h4304, 5), line_at(1, 24, 'h4305, 6),
+             line_at(2, 25, 'h4306, 7), line_at(4, 26, 'h4307, 8)};
+    single = '{line_at(0, 2, 'h4340, 9), ring[1]};
+    for (int k = 2; k < 8; k++)
+      single.push_back(line_at(0, 2 * k, 'h4340 + k, k + 8));
+    for (int bit_index = 0; bit_index < SET_W; bit_index++)
+      aliases.push_back(line_at(0, 17 ^ (1 << bit_index), 'h4310 + bit_index, bit_index));
+    for (int bit_index = 0; bit_index < BANK_W; bit_index++)
+      aliases.push_back(line_at(1 << bit_index, 17, 'h4320 + bit_index, bit_index + 8));
+    aliases.push_back(line_at(0, 17, 'h4330, 12));
+    fill_lines(ring);
+    fill_lines('{single[0]});
+    fill_lines(single[2:$]);
+    fill_lines(aliases);
+    retrain_aliases(ring, aliases);
+    retrain_aliases(single, aliases);
 
     // a training that is due after its line's way has been refilled
     line = line_at(6, 12, 'h4100, 5);
@@ -1341,11 +1579,16 @@ module uop_cache_tb;
         fail($sformatf("refilled line in way %0d carries pointers from before its fill (%0d re-issues)", way, now - reissues_before));
     end
 
-    // credits held back, then returned one at a time
-    two_bank_loop(loop, 16, 0, 1, 40, 'h4200);
+    // credits held back, then returned one at a time, on a loop in way 1
+    way1_loop(loop, shadows, '{0, 7, 4, 1}, 16, 3, 'h4200);
+    fill_lines(shadows);
     fill_lines(loop);
-    start_loop(loop);
+    redirect(loop[0], make_ptr(loop[0], 1), loop[1:$]);
     stream_until(loop, 3 * loop.size(), 4000, "credit loop training");
+    fork
+      read_reissues(reissues);
+      stream_for(loop, 40);
+    join
     credit_mode = CREDIT_STOP;
     stream_for(loop, 100);
     if (queue_uops == 0)
@@ -1366,6 +1609,7 @@ module uop_cache_tb;
     step(60);
     push_pass(loop);
     wait_drained(2000, "targets after a pause");
+    expect_reissues(reissues, "credit stalls and late targets");
 
     // random traffic on a pool that collides in a few sets
     seed = 1;
@@ -1448,6 +1692,7 @@ module uop_cache_tb;
     fill_lines(loop);
     start_loop(loop);
     stream_until(loop, 3 * loop.size(), 4000, "reset loop training");
+    first_cycle_check = 1'b1;
 
     // core reset, then a fetch target in its first cycle
     fill_q.push_back(line_at(3, 3, 'h7100, 1));
@@ -1518,6 +1763,7 @@ module uop_cache_tb;
     addr_t loop[$];
     addr_t extra;
     addr_t held_fill;
+    addr_t after_reset[$];
     logic [31:0] data;
     logic [31:0] status;
     logic [31:0] unmapped[5];
@@ -1577,6 +1823,41 @@ module uop_cache_tb;
     if (requests_for[loop[0]] == earlier)
       fail("BIST left valid lines behind");
 
+    // a core reset in the middle of a run stops it and leaves the block usable
+    model.invalidate_begin();
+    ahb_write(REG_CONTROL, 32'h2);
+    polls = 0;
+    do begin
+      ahb_read(REG_BIST_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 50);
+    if (status[0] !== 1'b1)
+      fail("BIST never showed busy");
+    step(200);
+    core_reset(6);
+    polls = 0;
+    do begin
+      ahb_read(REG_FABRIC_STATUS, data);
+      polls++;
+    end while (data[0] !== 1'b0 && polls < 50);
+    ahb_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset during a run");
+    ahb_expect(REG_BIST_FAIL0, 32'h0, "BIST_FAIL0 after a core reset during a run");
+    ahb_expect(REG_BIST_FAIL1, 32'h0, "BIST_FAIL1 after a core reset during a run");
+    two_bank_loop(after_reset, 8, 2, 3, 50, 'h8300);
+    ft_pending.push_back(after_reset[0]);
+    wait_drained(1000, "target after a core reset during a run");
+    if (!requests_for.exists(after_reset[0]))
+      fail("no miss request for a target after a core reset during a BIST run");
+    fill_lines(after_reset);
+    start_loop(after_reset);
+    stream_until(after_reset, 2 * after_reset.size(), 2000, "loop after a core reset during a run");
+    wait_drained(2000, "loop after a core reset during a run");
+    bist_by_ahb(status);
+    if (status[2:0] !== 3'b110)
+      fail($sformatf("BIST_STATUS %h after a passing run that followed a stopped one", status));
+    ahb_expect(REG_BIST_FAIL0, 32'h0, "BIST_FAIL0 after a run that followed a stopped one");
+    ahb_expect(REG_BIST_FAIL1, 32'h0, "BIST_FAIL1 after a run that followed a stopped one");
+
     // core registers answer ERROR during the core reset
     @(negedge clk);
     rst_n = 1'b0;
@@ -1629,6 +1910,7 @@ module uop_cache_tb;
     logic [63:0] data;
     logic [50:0] result;
     logic [31:0] status;
+    logic [47:0] expected;
     int    polls;
     bit    unused;
     $display("tap: reset with tck stopped, IDCODE, BYPASS, BIST_START and BIST_RESULT, a start during core reset");
@@ -1652,7 +1934,8 @@ module uop_cache_tb;
     tap_instruction(IR_IDCODE);
     tap_expect_idcode("after loading IDCODE");
 
-    // BIST started from the port
+    // BIST started from the port, failing on the macros that +ram_fault names
+    expected = fault_flags();
     model.invalidate_begin();
     tap_instruction(IR_BIST_START);
     tap_shift(1'b0, 1, 64'h1, data);
@@ -1662,11 +1945,13 @@ module uop_cache_tb;
       polls++;
     end while (!(result[1] && !result[0]) && polls < 100);
     model.invalidate_end(cycle);
-    if (result[2:0] !== 3'b110 || result[50:3] !== '0)
-      fail($sformatf("BIST_RESULT %h after a passing run", result));
+    if (result !== {expected, expected == '0, 2'b10})
+      fail($sformatf("BIST_RESULT %h after a run from the port, expected %h", result, {expected, expected == '0, 2'b10}));
     ahb_read(REG_BIST_STATUS, status);
-    if (status[2:0] !== 3'b110)
-      fail($sformatf("BIST_STATUS %h after a passing run from the port", status));
+    if (status[2:0] !== {expected == '0, 2'b10})
+      fail($sformatf("BIST_STATUS %h after a run from the port", status));
+    ahb_expect(REG_BIST_FAIL0, {8'h0, expected[23:0]}, "BIST_FAIL0 after a run from the port");
+    ahb_expect(REG_BIST_FAIL1, {8'h0, expected[47:24]}, "BIST_FAIL1 after a run from the port");
 
     // a start requested while the core is in reset is not an edge after reset
     @(negedge clk);
@@ -1689,8 +1974,10 @@ module uop_cache_tb;
     logic [31:0] status;
     logic [50:0] result;
     logic [47:0] expected;
-    $display("bist_fail: bit 0 of word 5 stuck at 1 in bank 3 data macro 1; the run must fail on that macro alone");
-    expected = 48'd1 << (6 * 3 + 1);
+    expected = fault_flags();
+    $display("bist_fail: bit 0 of word 5 stuck at 1 in %0d macros; the run must flag exactly those", $countones(expected));
+    if (expected == '0)
+      fail("bist_fail: +ram_fault names no macro");
     bist_by_ahb(status);
     if (status[2:0] !== 3'b010)
       fail($sformatf("BIST_STATUS %h after a failing run", status));
