@@ -108,3 +108,8 @@ check-floorplan-fault: $(BANK)/3_4_place.odb
 
 clean-bank:
 	rm -rf $(BANK)/orfs $(BANK)/*.odb $(BANK)/*.v $(BANK)/*.lib $(BANK)/*.lef $(BANK)/*.png $(BANK)/*.done $(BANK)/reports
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C models
