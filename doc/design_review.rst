@@ -32,7 +32,7 @@ second review of the corrected plan.
      - serious
      - The lookup carries its bank and set to CK, and the whole 48-bit start
        address is compared.
-     - testbench run alias
+     - testbench run stream (targets that differ only in bank or set)
    * - R3
      - Line L mispredicted, its successor missed, and the successor's fill
        replaced L's way before L's training was written. A whole-word
@@ -42,7 +42,7 @@ second review of the corrected plan.
      - Training writes the pointer group with its parity under a mask,
        and is dropped when a fill into the line's bank and set was buffered
        at its RD cycle or sent after it.
-     - testbench run training
+     - testbench run stream (a refilled trained line)
    * - R4
      - With bank 3 read every cycle, the fill for target T waited in the
        buffer. The re-issue of T missed, the fill was written in the next
@@ -51,7 +51,7 @@ second review of the corrected plan.
      - On a miss the bank compares the set with its buffered fills
        (``rsp_fill_match``), and CK re-issues while a matching fill is
        buffered.
-     - testbench run miss_fill
+     - testbench run misses
    * - R5
      - In idle every root gate was closed. A redirect met a registered enable
        at 0 and was never captured, credit returns were dropped, and a target
@@ -88,7 +88,7 @@ second review of the corrected plan.
      - serious
      - The port's flops are out of scan and reset asynchronously by
        ``trst_n``.
-     - testbench run ahb_bist_tap
+     - testbench runs resets and tap (tck stopped before trst_n)
    * - R9
      - Recounted from the ASAP7 Liberty and the floorplan, the loop came to
        about 1,098 ps (240 + 45 + 328 of wire + about 315 of logic + 55 +
@@ -146,7 +146,7 @@ second review of the corrected plan.
      - ``rsp_fill_match`` covers every entry held during the RD cycle, CK
        also re-issues on a fill written in the CK cycle, and the wait ends
        on a reported write or drop.
-     - testbench run miss_fill
+     - testbench run misses
    * - R16
      - A redirect had no boundary in the target stream, so old-path targets
        taken around it could check the new path's windows.
@@ -160,14 +160,14 @@ second review of the corrected plan.
      - serious
      - Every accepted fill not yet written is marked, and a marked fill
        frees its entry without writing.
-     - testbench run invalidate
+     - testbench run misses (all lines filled, then invalidated); the case with the fill at the pins in the invalidation cycle is covered by the pipeline model only
    * - R18
      - No port told the decoders which line was missing, so a miss could
        wait for a fill that nobody sent.
      - serious
      - The miss request ``fill_req_valid``, ``fill_req_addr`` and
        ``fill_req_ready``, one per wait, not withdrawn by a redirect.
-     - testbench run miss_fill
+     - testbench run misses
    * - R19
      - A core reset during an AHB-Lite access to a core register left the
        access without an end, and the fabric hung.

@@ -197,6 +197,23 @@ depend on ``lk_en``. It is dropped if a fill into the
 same set is buffered or accepted before it is written, if the line's valid bit
 is clear, or if an invalidation arrives.
 
+Throughput
+~~~~~~~~~~
+
+The rules above give these rates, which the testbench holds the design to:
+
+* On a trained loop whose pairs lie in different banks, with targets and
+  credits arriving in time, two windows leave in every cycle and no re-issue
+  occurs, also through credit stalls, late targets and redirects into the
+  loop.
+* Each bank conflict costs exactly one window.
+* After a redirect whose line and successors are trained, the first window
+  is at the ``uq_`` ports in cycle ``r+5`` and two windows follow in every
+  cycle from ``r+6``.
+* A line read before its training is written predicts with its old pointers.
+* With no requests, every macro's enables are low from the cycle after the
+  last buffered fill and pending training are written.
+
 Alignment
 ~~~~~~~~~
 
@@ -766,8 +783,8 @@ Targets
      - signoff timing, scan shift simulation
    * - memory BIST
      - at 900 MHz, passing on the final netlist
-     - signoff timing in ``bist``, testbench run ahb_bist_tap on the final
-       netlist
+     - signoff timing in ``bist``, testbench runs ahb, tap and bist_fail on
+       the final netlist (signoff gatesim)
    * - corners
      - SS 0.63 V 100 C with 5 % OCV, hold also at FF
      - signoff timing
@@ -783,7 +800,7 @@ Targets
        1.0
    * - fill
      - one cycle in a bank that is not being read
-     - testbench run miss_fill
+     - testbench runs workload (``FIGURE fills_per_cycle``) and misses
    * - redirect latency
      - at most 6 cycles with no conflict (5 by design)
      - testbench run redirect, ``FIGURE redirect_latency_cycles``
