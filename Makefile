@@ -113,3 +113,27 @@ clean-bank:
 .PHONY: model
 model:
 	$(MAKE) -C models
+
+# continuous integration: function, the bank's flow through placement, early sign-off of both levels and the floorplan check
+SIGNOFF_CORES = 8
+
+.PHONY: ci ci-function ci-early ci-floorplan
+ci: ci-function ci-flow ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/uop_cache.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_cache
+	signoff run signoff/uop_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_bank
+
+ci-early: $(BANK)/3_2_stitch.odb $(CACHE)/1_synth.v
+	signoff run signoff/uop_bank.toml --early $(BANK)/3_2_stitch.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early_bank
+	signoff run signoff/uop_cache.toml --early $(CACHE)/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_early_cache
+
+# the check must pass on the legally placed bank and fail, for the stated reason, on a copy with a data macro turned
+ci-floorplan: $(BANK)/3_4_place.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=ci_floorplan CHECK_DB=$(CURDIR)/$(BANK)/3_4_place.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/turn_macro.tcl RUN_LOG_NAME_STEM=ci_turn_macro \
+	  CHECK_DB=$(CURDIR)/$(BANK)/3_4_place.odb FAULT_DB=$(CURDIR)/$(BANK)/ci_turned_macro.odb
+	if $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=ci_floorplan_fault \
+	  CHECK_DB=$(CURDIR)/$(BANK)/ci_turned_macro.odb > $(BANK)/ci_floorplan_fault.log 2>&1; then \
+	  echo "the floorplan check passed a turned macro"; exit 1; fi
+	grep -q "FAIL macro u_data2.u_ram is R0, not MX" $(BANK)/ci_floorplan_fault.log
