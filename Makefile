@@ -137,3 +137,9 @@ ci-floorplan: $(BANK)/3_4_place.odb
 	  CHECK_DB=$(CURDIR)/$(BANK)/ci_turned_macro.odb > $(BANK)/ci_floorplan_fault.log 2>&1; then \
 	  echo "the floorplan check passed a turned macro"; exit 1; fi
 	grep -q "FAIL macro u_data2.u_ram is R0, not MX" $(BANK)/ci_floorplan_fault.log
+
+# share of flops behind clock gates over both levels, the bank counted once for each copy
+.PHONY: check-gating
+check-gating: $(BANK)/3_4_place.odb $(CACHE)/3_4_place.odb
+	CHECK_DBS="$(CURDIR)/$(BANK)/3_4_place.odb 8 $(CURDIR)/$(CACHE)/3_4_place.odb 1" GATED_MIN_PCT=95 \
+	  openroad -exit -no_init -no_splash scripts/clock_gating.tcl
