@@ -98,15 +98,31 @@ module uop_issue
   assign check_select = youngest & {BANKS{source == SOURCE_CHECK && !redirect_pending}};
   assign saved_select = source == SOURCE_SAVED && !redirect_pending;
 
-  // pointer select over the banks
+  // pointer sources that are known early: a saved pair or a response in CK
+  logic             early_valid;
+  logic [PTR_W-1:0] early_ptr0;
+  logic [PTR_W-1:0] early_ptr1;
+
   always_comb begin
-    ptr_valid = saved_select;
-    ptr0 = saved_ptr0 & {PTR_W{saved_select}};
-    ptr1 = saved_ptr1 & {PTR_W{saved_select}};
+    early_valid = saved_select;
+    early_ptr0 = saved_ptr0 & {PTR_W{saved_select}};
+    early_ptr1 = saved_ptr1 & {PTR_W{saved_select}};
     for (int b = 0; b < BANKS; b++) begin
-      ptr_valid = ptr_valid | (read_select[b] & nl_valid[b]) | (check_select[b] & rsp_hit[b] & rsp_ptrs[b][0]);
-      ptr0 = ptr0 | (nl_ptr0[b] & {PTR_W{read_select[b]}}) | (rsp_ptrs[b][PTR_W:1] & {PTR_W{check_select[b]}});
-      ptr1 = ptr1 | (nl_ptr1[b] & {PTR_W{read_select[b]}}) | (rsp_ptrs[b][2*PTR_W:PTR_W+1] & {PTR_W{check_select[b]}});
+      early_valid = early_valid | (check_select[b] & rsp_hit[b] & rsp_ptrs[b][0]);
+      early_ptr0 = early_ptr0 | (rsp_ptrs[b][PTR_W:1] & {PTR_W{check_select[b]}});
+      early_ptr1 = early_ptr1 | (rsp_ptrs[b][2*PTR_W:PTR_W+1] & {PTR_W{check_select[b]}});
+    end
+  end
+
+  // pointer select over the banks, for the sets and the issue state
+  always_comb begin
+    ptr_valid = early_valid;
+    ptr0 = early_ptr0;
+    ptr1 = early_ptr1;
+    for (int b = 0; b < BANKS; b++) begin
+      ptr_valid = ptr_valid | (read_select[b] & nl_valid[b]);
+      ptr0 = ptr0 | (nl_ptr0[b] & {PTR_W{read_select[b]}});
+      ptr1 = ptr1 | (nl_ptr1[b] & {PTR_W{read_select[b]}});
     end
   end
 
@@ -145,11 +161,23 @@ module uop_issue
   assign request_issued = request_valid & !ptr_valid;
   assign redirect_issued = redirect_pending & request_valid;
 
-  // one AND-OR level into each bank
+  // One-hot bank selects, decoded for each source bank before the OR over the
+  // sources, so that only the nl_ inputs are late and each bank's enable is
+  // one AND-OR of them; the stall conditions come from registers.
+  logic [BANKS-1:0] read_ok0;
+  logic [BANKS-1:0] read_ok1;
+
+  assign read_ok0 = read_select & {BANKS{issue_ok0}};
+  assign read_ok1 = read_select & {BANKS{issue_ok1}};
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      select0[b] = go0 && ptr0[PTR_W-1 -: BANK_W] == BANK_W'(b);
-      select1[b] = go1 && ptr1[PTR_W-1 -: BANK_W] == BANK_W'(b);
+      select0[b] = early_valid && issue_ok0 && early_ptr0[PTR_W-1 -: BANK_W] == BANK_W'(b);
+      select1[b] = early_valid && issue_ok1 && early_ptr1[PTR_W-1 -: BANK_W] == BANK_W'(b);
+      for (int from = 0; from < BANKS; from++) begin
+        select0[b] = select0[b] | (read_ok0[from] & nl_valid[from] & (nl_ptr0[from][PTR_W-1 -: BANK_W] == BANK_W'(b)));
+        select1[b] = select1[b] | (read_ok1[from] & nl_valid[from] & (nl_ptr1[from][PTR_W-1 -: BANK_W] == BANK_W'(b)));
+      end
       select_request[b] = request_issued && request_bank == BANK_W'(b);
     end
   end
