@@ -82,9 +82,61 @@ CACHE_RTL = $(addprefix rtl/,uop_pkg.sv uop_sync.sv uop_reset_sync.sv uop_clock_
 
 cache-synth: $(CACHE)/1_synth.v
 
-$(CACHE)/1_synth.v: $(CACHE_RTL) $(CACHE_CONFIG) $(CACHE_SDC) $(BANK)/uop_bank.lef $(BANK)/uop_bank_slow.lib
+# bank views for the top's placement, written from the placed bank without the arcs of its unbuilt clock tree
+$(CACHE)/bank/uop_bank_%.lib: $(BANK)/3_4_place.odb flow/scripts/cache_bank_views.tcl
+	$(BANK_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/cache_bank_views.tcl RUN_LOG_NAME_STEM=cache_views_$* \
+	  VIEW_CORNER=$* BANK_ODB=$(CURDIR)/$(BANK)/3_4_place.odb BANK_VIEWS=$(CURDIR)/$(CACHE)/bank
+
+$(CACHE)/bank/uop_bank.lef: $(CACHE)/bank/uop_bank_slow.lib
+
+$(CACHE)/1_synth.v: $(CACHE_RTL) $(CACHE_CONFIG) $(CACHE_SDC) $(CACHE)/bank/uop_bank.lef $(CACHE)/bank/uop_bank_slow.lib $(CACHE)/bank/uop_bank_fast.lib
 	$(CACHE_ORFS) $(CURDIR)/$(CACHE)/orfs/results/asap7/uop_cache/base/1_2_yosys.v
 	cp $(CACHE)/orfs/results/asap7/uop_cache/base/1_2_yosys.v $@
+
+# top stages, four threads
+CACHE_STAGE_DEPS = flow/scripts/load.tcl $(CACHE_CONFIG) $(CACHE_SDC) \
+  $(CACHE)/bank/uop_bank.lef $(CACHE)/bank/uop_bank_slow.lib $(CACHE)/bank/uop_bank_fast.lib
+cache_stage = $(CACHE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl \
+  RUN_LOG_NAME_STEM=$(basename $(notdir $@))
+
+.PHONY: cache-floorplan cache-place cache-flat-timing
+cache-floorplan: $(CACHE)/2_5_scan.odb
+
+$(CACHE)/2_1_floorplan.odb: $(CACHE)/1_synth.v flow/scripts/cache_floorplan.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_stage,cache_floorplan)
+
+$(CACHE)/2_4_pdn.odb: $(CACHE)/2_1_floorplan.odb flow/scripts/cache_pdn.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_stage,cache_pdn)
+
+$(CACHE)/2_5_scan.odb: $(CACHE)/2_4_pdn.odb flow/scripts/cache_scan.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_stage,cache_scan)
+
+cache-place: $(CACHE)/3_5_report.done
+
+$(CACHE)/3_1_global.odb: $(CACHE)/2_5_scan.odb flow/scripts/cache_global_place.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_stage,cache_global_place)
+
+$(CACHE)/3_2_stitch.odb: $(CACHE)/3_1_global.odb flow/scripts/cache_stitch.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_stage,cache_stitch)
+
+$(CACHE)/3_4_place.odb: $(CACHE)/3_2_stitch.odb flow/scripts/cache_repair.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_stage,cache_repair)
+
+$(CACHE)/3_5_report.done: $(CACHE)/3_4_place.odb flow/scripts/cache_report.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_stage,cache_report)
+	touch $@
+
+# flat timing of both levels at placement, with placement parasitics written by each level, one corner a session
+cache-flat-timing: $(CACHE)/3_5_report.done $(BANK)/3_4_place.odb
+	$(BANK_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/cache_export.tcl RUN_LOG_NAME_STEM=flat_export \
+	  EXPORT_ODB=$(CURDIR)/$(BANK)/3_4_place.odb EXPORT_STEM=$(CURDIR)/$(CACHE)/flat/bank_place
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_REPORTS=$(CACHE)/reports FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_TOP_NETLIST=$(CACHE)/3_4_place.v FLAT_TOP_SPEF=$(CACHE)/3_4_place_$$corner.spef \
+	  FLAT_BANK_NETLIST=$(CACHE)/flat/bank_place.v FLAT_BANK_SPEF=$(CACHE)/flat/bank_place.spef \
+	  FLAT_SDC=constraints/uop_cache_func.sdc \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(CACHE)/reports/flat_timing_$$corner.rpt || exit 1; \
+	done
 
 cache-early: $(CACHE)/1_synth.v
 	signoff run signoff/uop_cache.toml --early $(CACHE)/1_synth.v --out build/signoff_early_cache

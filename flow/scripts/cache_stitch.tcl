@@ -1,0 +1,136 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+load_stage $::env(BUILD_DIR)/3_1_global.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the clock port behind a clock pin, through clock gates and buffers
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# serpentine through bands of rows, so each link stays short
+proc serpentine {flops band} {
+  set order {}
+  set forward 1
+  set bands [lsort -integer -unique [lmap flop $flops {expr {int([lindex $flop 2] / $band)}}]]
+  foreach band_index $bands {
+    set members {}
+    foreach flop $flops {
+      if {int([lindex $flop 2] / $band) == $band_index} {
+        lappend members $flop
+      }
+    }
+    set members [lsort -real -index 1 [expr {$forward ? "-increasing" : "-decreasing"}] $members]
+    lappend order {*}[lmap member $members {lindex $member 0}]
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+proc stitch {order first_net scan_out_name} {
+  set net $first_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [net_of [$inst findITerm QN] "[$inst getName]_scan"]
+  }
+  set scan_out [[ord::get_db_block] findBTerm $scan_out_name]
+  set tie [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] == 1} {
+    set tie_cell [[lindex [$tie getITerms] 0] getInst]
+    odb::dbNet_destroy $tie
+    odb::dbInst_destroy $tie_cell
+  }
+}
+
+# scan flops by clock
+set core {}
+set fabric {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set flop [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  switch [clock_port [$inst findITerm CLK]] {
+    clk {lappend core $flop}
+    hclk {lappend fabric $flop}
+    default {error "scan flop [$inst getName] is on no core or fabric clock"}
+  }
+}
+
+# each core chain runs through its bank first, then through a slice of the spine beside that bank's column
+set chains {}
+foreach column {0 1 2 3} {
+  foreach bank [list $column [expr {$column + 4}]] {
+    lappend chains [expr {2 * $bank}] [expr {2 * $bank + 1}]
+  }
+}
+set core [lsort -real -index 1 $core]
+set slices [llength $chains]
+set total [llength $core]
+set slice 0
+foreach chain $chains {
+  set first [expr {$slice * $total / $slices}]
+  set last [expr {($slice + 1) * $total / $slices - 1}]
+  set bank [$block findInst u_bank[expr {$chain / 2}]]
+  set bank_out [$bank findITerm "scan_out\[[expr {$chain % 2}]\]"]
+  set net [net_of $bank_out "bank_scan_out\[$chain\]"]
+  set order [serpentine [lrange $core $first $last] 5.4]
+  stitch $order $net "scan_out\[$chain\]"
+  puts "scan: chain $chain holds [llength $order] top flops after the bank's"
+  incr slice
+}
+
+# one chain for the fabric clock, which must not end on a synchroniser's first stage
+set fabric_chain [expr {[llength $chains]}]
+set order [serpentine $fabric 5.4]
+for {set turn 0} {$turn < [llength $order]} {incr turn} {
+  if {![string match *stage1* [[lindex $order end] getName]]} break
+  set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+}
+set scan_in [$block findBTerm "scan_in\[$fabric_chain\]"]
+set net [$scan_in getNet]
+if {$net eq "NULL"} {
+  set net [odb::dbNet_create $block "scan_in\[$fabric_chain\]"]
+  $scan_in connect $net
+}
+stitch $order $net "scan_out\[$fabric_chain\]"
+puts "scan: chain $fabric_chain holds [llength $order] fabric flops"
+
+write_db $::env(BUILD_DIR)/3_2_stitch.odb

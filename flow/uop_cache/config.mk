@@ -1,0 +1,60 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export BUILD_DIR = $(PROJECT_DIR)/build/cache
+BANK_DIR ?= $(PROJECT_DIR)/build/cache/bank
+
+export PLATFORM = asap7
+export DESIGN_NAME = uop_cache
+export NUM_CORES = 4
+
+# synthesis, with the bank as a hardened block
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+  uop_pkg.sv \
+  uop_sync.sv \
+  uop_reset_sync.sv \
+  uop_clock_gate.sv \
+  uop_ahb_slave.sv \
+  uop_ctrl_regs.sv \
+  uop_ctrl.sv \
+  uop_bist_seq.sv \
+  uop_tap.sv \
+  uop_fetch_queue.sv \
+  uop_issue.sv \
+  uop_response_xbar.sv \
+  uop_check.sv \
+  uop_align.sv \
+  uop_fill_dist.sv \
+  uop_credit.sv \
+  uop_cache.sv)
+export SDC_FILE = $(PROJECT_DIR)/constraints/uop_cache_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+
+# bank views from the placed partition, without the unbuilt clock tree's arcs
+export ADDITIONAL_LEFS = $(BANK_DIR)/uop_bank.lef
+export ADDITIONAL_LIBS = $(BANK_DIR)/uop_bank_slow.lib
+export GDS_ALLOW_EMPTY = fake.* uop_bank
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_DIR)/uop_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_DIR)/uop_bank_fast.lib
+
+# floorplan: two rows of four banks about the spine, edge strips for the port buffers
+export CACHE_NETLIST = $(BUILD_DIR)/1_synth.v
+export SPINE_HEIGHT = 77.22
+export BANK_CHANNEL = 9.792
+export BANK_HALO = 1.08
+export EDGE_STRIP_X = 10.8
+export EDGE_STRIP_Y = 5.4
+
+# placement
+export PLACE_DENSITY = 0.60
+export SETUP_SLACK_MARGIN = 20
+
+# routing, M1 to M7 at the top, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
