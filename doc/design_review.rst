@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Each row below
 is a fault that a case showed, with the change made to the plan and the
 specification. R1 to R14 came from the first review and R15 to R19 from a
-second review of the corrected plan.
+second review of the corrected plan. R20 was found by the protocol models
+(see the document on the protocol models).
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +145,9 @@ second review of the corrected plan.
        only fill had been written, and fetch hung.
      - serious
      - ``rsp_fill_match`` covers every entry held during the RD cycle, CK
-       also re-issues on a fill written in the CK cycle, and the wait ends
-       on a reported write or drop.
+       also re-issues when the top has sent a fill into the set since that
+       cycle, and the wait ends on a reported write or drop, which comes one
+       cycle after the write.
      - testbench run misses
    * - R16
      - A redirect had no boundary in the target stream, so old-path targets
@@ -160,7 +162,8 @@ second review of the corrected plan.
      - serious
      - Every accepted fill not yet written is marked, and a marked fill
        frees its entry without writing.
-     - testbench run misses (all lines filled, then invalidated); the case with the fill at the pins in the invalidation cycle is covered by the pipeline model only
+     - testbench run misses (all lines filled, then invalidated, and a miss
+       waiting while its fill is discarded)
    * - R18
      - No port told the decoders which line was missing, so a miss could
        wait for a fill that nobody sent.
@@ -173,4 +176,14 @@ second review of the corrected plan.
        access without an end, and the fabric hung.
      - serious
      - The access ends with ERROR.
-     - testbench run resets
+     - testbench runs ahb and resets
+   * - R20
+     - Found by the pipeline and message models: a miss waiting for its
+       fill hung when an invalidation discarded that fill from the fill
+       register or at the pins, since no fill report followed and the
+       decoders had answered the only miss request.
+     - serious
+     - An invalidation also ends a waiting miss with a re-issue, which
+       misses again and sends a new miss request.
+     - the pipeline and message models (``make model``); testbench run
+       misses
