@@ -295,8 +295,8 @@ is raised and one held back at any time.
 
 The decoders are expected to answer with a fill of the requested line, but
 the block does not pair fills with requests. A wait ends on any fill written
-or dropped in its bank and set, and a second request for the same address
-follows if the line is still missing.
+or dropped in its bank and set, on an invalidation and on a redirect, and a
+second request for the same address follows if the line is still missing.
 
 Uop queue
 ~~~~~~~~~
@@ -781,17 +781,17 @@ The invalidation reaches all banks as ``fl_invalidate`` in one cycle ``v``.
   hit, and their windows are sent. Lookups whose RD cycle is ``v+1`` or later
   miss unless a fill was written after ``v``, and give no pointers.
 * Each fill in a bank's buffer or accepted in ``v`` is dropped in its turn,
-  with ``fl_done`` and its set, and returns its credit. A fill in the top's
-  fill register is discarded and uses no credit.
+  with ``fl_done`` and its set, and returns its credit. A fill that the top's
+  fill register passes to its bank in ``v`` is dropped there in the same way,
+  and one that waits in the register for a credit is discarded and uses none.
 * An entry written at the end of ``v`` is written, and its valid bit still
   ends ``v`` clear, because the clear wins.
 * A pending training is dropped, and a training for a line read before ``v``
   finds the valid flop clear and is dropped too.
-* A waiting miss ends on the drop report of its set and re-issues. It is
-  re-issued again while ``rsp_fill_match`` finds dropped entries of the set
-  still buffered, then misses, waits and sends a new miss request. A wait
-  with no buffered fill of its set goes on until a fill comes. A raised miss
-  request stays raised.
+* A waiting miss ends in ``v`` and re-issues. It is re-issued again while
+  ``rsp_fill_match`` finds dropped entries of the set still buffered, then
+  misses, waits and sends a new miss request. A raised miss request stays
+  raised.
 
 Seen from the ports, fills taken before the address phase of the CONTROL
 write are dropped, fills taken after its response are kept, and either may

@@ -139,12 +139,14 @@ The message model finds the same deadlock with the fill already held in the
 fill register when the invalidation arrives.
 
 The fix is one added rule, now in the specification's section Check: an
-invalidation also ends a waiting miss, with a re-issue in the next cycle. The re-issue misses again (every line is invalid), re-issues
+invalidation also ends a waiting miss, with a re-issue in the next cycle.
+The re-issue misses again (every line is invalid), re-issues
 while marked fills drain from the buffer, and then sends a new miss request.
 Both models pass with this rule, and the RTL follows it. The testbench's
-misses run invalidates with fills buffered; a miss waiting with its fill at
-the pins in the invalidation's cycle, or held in the fill register, with no
-redirect afterwards, is not yet a directed case of the testbench.
+misses run holds a miss waiting while its fill is taken at the pins from four
+cycles before the invalidation to two after it, with no redirect afterwards,
+and checks that each window is delivered and that a new miss request follows
+where the fill was discarded.
 
 Decisions where the specification is silent
 -------------------------------------------

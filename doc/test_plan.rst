@@ -153,7 +153,13 @@ misses               a plain miss after reset; a fill buffered while its     R4
                      redirect to their line with the decoder silent, so
                      that a wait for a fill already written hangs; an
                      invalidation while two fills wait in a busy bank,
-                     after which both lines must miss; both ways of all
+                     after which both lines must miss; a miss waiting
+                     while the decoder holds back its fill, invalidated
+                     with no fill and with the fill taken from four cycles
+                     before the invalidation to two after it, each without
+                     a redirect, where the window must be delivered and a
+                     fill taken in the invalidation's cycle or the four
+                     before it must be requested again; both ways of all
                      512 sets filled at one fill per cycle, with two fills
                      of one set in consecutive cycles, every line fetched,
                      then invalidated, after which each of the 1,024 lines
@@ -199,6 +205,18 @@ bist_fail            ``+ram_fault=u_ram``, a fault in all 48 macros;
                      flag every one
 ==================== ======================================================= ========
 
+The misses run finds the invalidation's cycle from the block's behaviour.
+The testbench starts each CONTROL write at the same phase of ``hclk`` against
+``clk``, so the invalidation reaches the core the same number of cycles after
+the write starts. A waiting miss that gets no fill raises its new request four
+cycles after the invalidation, which places it. A fill taken in that cycle is
+discarded at the pins, and one taken in the cycle before is in the fill
+register when the invalidation arrives. A fill taken one or two cycles after
+it is sent to the bank by the time the re-issue is checked and must cause no
+new request. The older fills of the sweep are written in the two cycles
+before the invalidation or at the end of its own cycle, and the invalidation
+clears their lines with the rest.
+
 The findings R7, R9, R11, R12 and R13 are covered outside the testbench, by
 the four-state simulation, placed timing, global routing, the cell count and
 the scan shift simulation.
@@ -226,3 +244,9 @@ mispredicted successor. The parity run fetches only the faulty set's own
 line. The fault is permanent, and alternating that line with a line that
 hits in the other way steers every refill into the failing way, so the
 specified design livelocks.
+
+A fill held in the fill register for want of a bank credit while an
+invalidation discards it cannot be made at the pins with a miss waiting. No
+lookup is issued during the wait, so the bank drains its buffer and the credit
+returns before the decoder's fill arrives. The misses run covers the fill
+register only with a fill taken in the cycle before the invalidation.

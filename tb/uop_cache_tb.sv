@@ -11,6 +11,7 @@ module uop_cache_tb;
   localparam int WATCHDOG_CYCLES = 200000;
   localparam int MAX_ERRORS = 10;
   localparam int DECODER_DELAY = 4;
+  localparam int FABRIC_PERIOD_PS = 2500;
 
   localparam logic [31:0] REG_ID = 32'h00;
   localparam logic [31:0] REG_FABRIC_STATUS = 32'h04;
@@ -50,7 +51,7 @@ module uop_cache_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  initial forever #1.25 hclk = ~hclk;
+  initial forever #(FABRIC_PERIOD_PS / 2000.0) hclk = ~hclk;
 
   initial forever begin
     #5;
@@ -855,8 +856,27 @@ module uop_cache_tb;
 
   task automatic invalidate_by_ahb();
     model.invalidate_begin();
+    wait_may_end = 1'b1;
     ahb_write(REG_CONTROL, 32'h1);
     model.invalidate_end(cycle);
+  endtask
+
+  // The clocks repeat their phase, so a CONTROL write started at one phase
+  // reaches the core the same number of cycles after its start every time.
+  function automatic int fabric_phase();
+    return int'(longint'($realtime * 1000.0) % FABRIC_PERIOD_PS);
+  endfunction
+
+  task automatic align_fabric_phase(input int phase_ps, input string what);
+    int start;
+    start = cycle;
+    while (fabric_phase() != phase_ps) begin
+      step();
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: hclk never came back to %0d ps against clk", what, phase_ps));
+        finish_run();
+      end
+    end
   endtask
 
   // test access port
@@ -1332,6 +1352,46 @@ module uop_cache_tb;
     wait_drained(2000, "one_window drain");
   endtask
 
+  // The decoder takes the miss request and holds back its answer until delay
+  // cycles after the CONTROL write starts, or for good when delay is below 0.
+  task automatic miss_across_invalidation(input addr_t line, input int delay, input int phase_ps,
+                                          output int accepted, output int requests, output int raised);
+    int start;
+    decoder_on = 1'b0;
+    ft_pending.push_back(line);
+    start = cycle;
+    while (!requests_for.exists(line) || fill_req_valid === 1'b1) begin
+      step();
+      if (cycle - start > 100) begin
+        fail($sformatf("line %h gave no miss request", line));
+        finish_run();
+      end
+    end
+    step(6);
+
+    align_fabric_phase(phase_ps, "invalidation of a waiting miss");
+    start = cycle;
+    accepted = -1000;
+    fork
+      invalidate_by_ahb();
+      begin
+        decoder_on = 1'b1;
+        if (delay >= 0) begin
+          step(delay);
+          fill_q.push_back(line);
+          while (fill_q.size() != 0)
+            step();
+          accepted = cycle - start;
+        end
+      end
+    join
+
+    wait_drained(400, $sformatf("waiting miss of %h across an invalidation", line));
+    requests = requests_for[line];
+    raised = last_raise_addr == line && requests > 1 ? last_raise_cycle - start : -1000;
+    step(5);
+  endtask
+
   task automatic test_misses();
     addr_t loop[$];
     addr_t single;
@@ -1345,6 +1405,14 @@ module uop_cache_tb;
     int    earlier;
     int    first_fill;
     int    last_fill;
+    int    phase;
+    int    accepted;
+    int    requests;
+    int    raised;
+    int    invalidated;
+    int    relative;
+    bit    dropped_at_pins;
+    bit    dropped_in_register;
     $display("misses: plain miss, a fill buffered behind a busy bank, fills racing the check, invalidation of buffered fills");
 
     // plain miss after reset, with no redirect
@@ -1409,6 +1477,38 @@ module uop_cache_tb;
     stale_window_margin = 12;
     if (!requests_for.exists(first_buffered) || !requests_for.exists(second_buffered))
       fail("a fill buffered at the invalidation was written: its line did not miss afterwards");
+
+    // A waiting miss that gets no fill raises its new request four cycles
+    // after the invalidation, which places the invalidation for the sweep.
+    // No redirect follows in any of these cases.
+    phase = fabric_phase();
+    miss_across_invalidation(line_at(5, 20, 'h3700, 4), -1, phase, accepted, requests, raised);
+    if (requests != 2)
+      fail($sformatf("waiting miss with no fill: %0d miss requests, expected a new one after the invalidation", requests));
+    invalidated = raised - 4;
+    $display("misses: invalidation reaches the core %0d cycles after the CONTROL write starts", invalidated);
+
+    // A fill taken in the invalidation's cycle is discarded at the pins and
+    // one taken in the cycle before is still in the fill register. The
+    // re-issue is checked three cycles after the invalidation, so a fill taken
+    // one or two cycles after it must be found without a new request.
+    dropped_at_pins = 1'b0;
+    dropped_in_register = 1'b0;
+    for (int k = 0; k < 7; k++) begin
+      miss_across_invalidation(line_at(5, 21 + k, 'h3701 + k, (k + 5) % 16), invalidated - 6 + k, phase,
+                               accepted, requests, raised);
+      relative = accepted - invalidated;
+      $display("misses: fill taken %0d cycles from the invalidation, %0d miss requests", relative, requests);
+      if (relative >= -4 && relative <= 0 && requests != 2)
+        fail($sformatf("fill taken %0d cycles from the invalidation: %0d miss requests, expected a new one",
+                       relative, requests));
+      if (relative >= 1 && relative <= 2 && requests != 1)
+        fail($sformatf("fill taken %0d cycles after the invalidation was requested again", relative));
+      dropped_at_pins |= relative == 0;
+      dropped_in_register |= relative == -1;
+    end
+    if (!dropped_at_pins || !dropped_in_register)
+      fail("no fill was taken in the invalidation's cycle or the cycle before");
 
     // Both ways of every set of every bank are filled at one fill per cycle,
     // four to a bank in turn, so that two fills into one set are written in
