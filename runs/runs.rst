@@ -15,12 +15,23 @@ B1    uop_bank  a488954, FILL_DEPTH 4         placed       -164.5    -3,364.3   
 B2    uop_bank  879f65c, FILL_DEPTH 4         placed       -70.3     -340.4     -6.8      n/a      n/a   15,027 2,293.0
 B3    uop_bank  cd316c6 with FILL_DEPTH 6     placed       -72.6     -406.7     +1.0      n/a      n/a   18,255 2,857.6
 B4    uop_bank  c8cbbe1                       placed       -24.8     -307.7     -6.5      n/a      n/a   18,307 2,869.5
+T1    uop_cache 5a37872, earlier bank views   placed       -245      -234,000   n/a       stopped  n/a   n/a    n/a
+T2    uop_cache 5a37872, earlier bank views   placed       -397      -306,000   n/a       stopped  n/a   n/a    n/a
+T3    uop_cache 5a37872, earlier bank views   placed       -392      -305,000   +5.4      not run  n/a   44,840 5,984
+T4    uop_cache aed434e                       placed       -226.8    -322,273   +5.5      64,533   n/a   46,485 6,122.7
+F4    both      aed434e, B4 and T4            placed, flat -319.0    -454,316   +5.5      n/a      n/a   n/a    n/a
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
-end caps. Hold is at FF with ideal clocks and is repaired after the clock
+end caps; for the top, its own cells without the banks. T1 to T3 were timed
+on bank views written before B4 and with a draft of the top's SDC that
+matched the committed one in clocks, derates and port budgets but not in
+the crossings and scan ports, so they are not comparable with T4. The
+overflow of T4 is that of a trial global route that is not kept. F4 is the
+flat timing of both placed netlists with placement parasitics at SS. Hold is at FF with ideal clocks and is repaired after the clock
 tree, which these runs do not reach. The flow scripts of B1 to B3 are those
 committed in 497b027.
 
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
-`Fill buffer depth <fill_depth.rst>`_ (B2, B3).
+`Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the
+flat loop <top_placement.rst>`_ (T1 to T4, F4).
