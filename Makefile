@@ -70,6 +70,9 @@ $(BANK)/uop_bank.lef: $(BANK)/uop_bank_slow.lib
 bank-early: $(BANK)/3_4_place.odb
 	signoff run signoff/uop_bank.toml --early $(BANK)/3_4_place.odb --out build/signoff_early_bank
 
+# bank back end: clock tree, routing, GDS, routed views and its sign-off run
+include flow/uop_bank/backend.mk
+
 # top synthesis, with the bank as a hardened block
 CACHE = build/cache
 CACHE_CONFIG = flow/uop_cache/config.mk

@@ -20,7 +20,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # lookup
 set_input_delay {*}$outside -max 800 [get_ports {lk_*}]
-set_input_delay {*}$outside -min 0 [get_ports {lk_*}]
+# every lk_ driver in the top starts at an issue register and crosses a select level and the spine's wire,
+# so nothing arrives before 100 ps; the flat hold check of both levels holds the top to it
+set_input_delay {*}$outside -min 100 [get_ports {lk_*}]
 
 # next-line pointers
 set_output_delay {*}$outside -max 780 [get_ports {nl_*}]

@@ -627,9 +627,14 @@ are driven by ``BUFx4_ASAP7_75t_R`` with all outputs driving 5 fF.
        outside.
    * - ``lk_en``, ``lk_set``, ``lk_way``, ``lk_by_addr``, ``lk_key``
      - input
-     - 0.80
+     - 0.10 to 0.80
      - The loop reaches the bank's pins at about 773 ps, and margin brings
-       it to 800. The mux level (60) and the macro setup (55) remain.
+       it to 800. The mux level (60) and the macro setup (55) remain. The
+       earliest arrival is 100 ps: every ``lk_`` driver in the top starts at
+       an issue register and passes a select level and the spine's repeated
+       wire, more than 100 ps at FF. The macros' 50 ps hold time is met
+       against it, and the flat hold check of both levels holds the top to
+       it.
    * - ``rsp_*``
      - output
      - 0.85

@@ -85,3 +85,64 @@ data macros included. The most used layer is M3::
 
 The platform's technology LEF has no antenna rules, so ``check_antennas``
 reports nothing and ``repair_antennas`` has nothing to mend.
+
+Detailed routing converged in three passes and 41 minutes on 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 6263.
+    [INFO DRT-0199]   Number of violations = 869.
+    [INFO DRT-0199]   Number of violations = 514.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Fill takes plain fillers of both thresholds, since decap cells placed over
+finished wires can break spacing to them, and a gap beside an SLVT cell
+needs an SLVT filler (DPL-0050 with RVT fillers alone).
+
+Final timing
+------------
+
+The final database is timed on its extracted parasitics, read for each
+corner, with the port reference register chosen after the parasitics are
+read. Setup is 15 ps better than at global route.
+
+=================== ========= ========== ======================================
+check               slack     TNS (ps)   worst endpoint
+=================== ========= ========== ======================================
+setup, SS           -30.5     -202.2     ``nl_valid`` from ``read_set_q[2]``
+hold, SS            -1.2                 ``u_data2.u_ram`` from ``lk_en``
+hold, FF            -20.6                ``u_data1.u_ram`` from ``lk_set[4]``
+=================== ========= ========== ======================================
+
+The 20 setup misses are ``nl_valid`` (-30.5 ps), the metadata read addresses
+(11 pins, down to -13.1 ps) and the data macro addresses (8 pins, down to
+-11.6 ps). The ``nl_ptr*`` outputs now pass. No slew, capacitance or fanout
+limit is broken. The bank holds 23,175 cells (3,328.4 um2) without taps and
+fill, 4,868 more than placed, most of them hold buffers on the ``fl_*``
+inputs into the write buffer and on the ``lk_*`` inputs into the macros.
+
+The routed views (``build/bank/views``) are written one corner a session from
+a copy of the functional constraints without ``set_driving_cell``. The clock
+to ``nl_valid`` reads 573 ps at SS, 426 ps at TT and 378 ps at FF.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/uop_bank.toml -j 8``, 15 minutes) on
+this database failed. Placement, routing, grid, DRC, LVS, equivalence,
+crossings, clocks, electrical and the constraint checks passed, and its
+slack agrees with the flow's within 0.5 ps::
+
+    fail output_setup/func/SS: -0.029953 ns, read_set_q[2]$_SDFF_PN0_/QN to nl_valid
+    fail setup/func/SS: -0.013661 ns, lk_en to u_meta0.u_ram/raddr_in[2]; 19 of 9851 endpoints miss
+    fail hold/func/FF: -0.020665 ns, lk_set[4] to u_data1.u_ram/addr_in[4]; 39 of 9851 endpoints miss
+    fail drop/VDD: 1.0133 % (at most 0.8), 7.09 mV at u_meta1.u_ram (90.532, 20.4)
+
+The hold misses repeat at TT (-13.6 ps) and at SS (-1.7 ps), and in the
+shift and BIST modes. The other failures are not the back end's: every
+gate-level run stops in cycle 1, where the testbench checks the slot valids
+before the top's reset has acted, the control mutants reach 65 % against
+70 %, and ``runs/signoff.csv`` has no row for the bank yet. The structure
+check failed on the unread ``test_mode`` input, which is now listed under
+``[[allow]]`` and passed in a run of that check alone. Nothing was run at
+the top with the routed views.
+

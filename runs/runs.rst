@@ -4,8 +4,10 @@ Runs
 Each row is one run of the flow from a committed or stated state of the
 repository. Placement runs time the design at SS with ideal clocks, wires
 estimated from placement, the 5 % derates and the 35 ps uncertainty; the
-SRAM figures rest on typical-only views and are estimates. Overflow and DRC
-counts come only from routed runs, and none has been made yet.
+SRAM figures rest on typical-only views and are estimates. Routed runs are
+timed with propagated clocks on parasitics extracted from the routed
+database, and give the global router's overflow and the detailed router's
+DRC count.
 
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 run   level     source                        stage        WNS (ps)  TNS (ps)   hold (ps) overflow DRC   cells  area
@@ -15,6 +17,7 @@ B1    uop_bank  a488954, FILL_DEPTH 4         placed       -164.5    -3,364.3   
 B2    uop_bank  879f65c, FILL_DEPTH 4         placed       -70.3     -340.4     -6.8      n/a      n/a   15,027 2,293.0
 B3    uop_bank  cd316c6 with FILL_DEPTH 6     placed       -72.6     -406.7     +1.0      n/a      n/a   18,255 2,857.6
 B4    uop_bank  c8cbbe1                       placed       -24.8     -307.7     -6.5      n/a      n/a   18,307 2,869.5
+B5    uop_bank  8314688 with the back end     routed       -30.5     -202.2     -20.6     0        0     23,175 3,328.4
 T1    uop_cache 5a37872, earlier bank views   placed       -245      -234,000   n/a       stopped  n/a   n/a    n/a
 T2    uop_cache 5a37872, earlier bank views   placed       -397      -306,000   n/a       stopped  n/a   n/a    n/a
 T3    uop_cache 5a37872, earlier bank views   placed       -392      -305,000   +5.4      not run  n/a   44,840 5,984
@@ -28,10 +31,11 @@ on bank views written before B4 and with a draft of the top's SDC that
 matched the committed one in clocks, derates and port budgets but not in
 the crossings and scan ports, so they are not comparable with T4. The
 overflow of T4 is that of a trial global route that is not kept. F4 is the
-flat timing of both placed netlists with placement parasitics at SS. Hold is at FF with ideal clocks and is repaired after the clock
-tree, which these runs do not reach. The flow scripts of B1 to B3 are those
+flat timing of both placed netlists with placement parasitics at SS. Hold is at FF, with ideal clocks and before repair in the placed
+runs. B5's cell count also leaves out fill. The flow scripts of B1 to B3 are those
 committed in 497b027.
 
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
 `Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the
-flat loop <top_placement.rst>`_ (T1 to T4, F4).
+flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
+routing <bank_backend.rst>`_ (B5).

@@ -28,7 +28,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "lk_*"
-input_ns = [0.0, 0.80]
+input_ns = [0.10, 0.80]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -78,3 +78,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after synthesis and stitches two chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared with the top's scan ports so that both levels share one scan interface; the bank's clock gates take scan_en alone"
