@@ -176,7 +176,7 @@ SIGNOFF_CORES = 8
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/uop_cache.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_cache
+	signoff run signoff/uop_cache.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_cache
 	signoff run signoff/uop_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_bank
 
 ci-early: $(BANK)/3_2_stitch.odb $(CACHE)/1_synth.v
