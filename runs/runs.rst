@@ -31,11 +31,14 @@ on bank views written before B4 and with a draft of the top's SDC that
 matched the committed one in clocks, derates and port budgets but not in
 the crossings and scan ports, so they are not comparable with T4. The
 overflow of T4 is that of a trial global route that is not kept. F4 is the
-flat timing of both placed netlists with placement parasitics at SS. Hold is at FF, with ideal clocks and before repair in the placed
-runs. B5's cell count also leaves out fill. The flow scripts of B1 to B3 are those
-committed in 497b027.
+flat timing of both placed netlists with placement parasitics at SS. Hold
+is at FF, with ideal clocks and before repair in the placed runs, and from
+the minimum input delay of 0 on the lookup inputs in B5. B5's cell count
+also leaves out fill. The flow scripts of B1 to B3 are those committed in
+497b027. S1 is the whole sign-off run of the bank on B5's layout.
 
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
 `Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the
 flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
-routing <bank_backend.rst>`_ (B5).
+routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
+(S1).

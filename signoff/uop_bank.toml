@@ -19,16 +19,17 @@ name = "bist"
 sdc = ["constraints/uop_bank_bist.sdc"]
 
 # port budgets in ns of clk, from the pointer loop's budget
+# the lookup's own entry comes first, since its earliest arrival is later than the others'
 [[timing.port]]
-name = "*"
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+name = "lk_*"
+input_ns = [0.10, 0.80]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "lk_*"
-input_ns = [0.10, 0.80]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -11,11 +11,12 @@ AHB-Lite registers, the memory BIST sequencer and the test access port.
 
 ![The placed top, eight banks about the spine (run T4)](runs/uop_cache_placed.png)
 
-The design is not signed off. Both levels are placed at 900 MHz, and the
-top still misses setup by 227 ps on the pointer loop and the check stage.
-The bank's clock tree and routing are under way; the top's routing, the GDS
-of both levels and the whole sign-off run are open. `signoff/pending` lists
-every known miss.
+The design is not signed off. The bank is routed to GDS and its whole
+sign-off run fails on 30 ps of setup, 1.01 % of IR drop, a testbench fault
+in gate-level simulation and the control mutants. The top is placed and
+misses setup by 227 ps on the pointer loop and the check stage; its
+routing, GDS and sign-off run are open. `signoff/pending` lists every known
+miss with its figure.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, bank | 1.111 ns at SS, 5 % OCV | placed: WNS -24.8 ps, all on the `nl_*` outputs | B4, c8cbbe1 |
+| core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup -30.0 ps at `nl_valid`, -13.7 ps at 19 `lk_*` paths; hold +0.7 ps | S1 on B5, 7dd0757 |
 | core clock, top | 1.111 ns at SS, 5 % OCV | placed: WNS -226.8 ps, TNS -322 ns (loop and check stage) | T4, aed434e |
 | next-line pointer loop | one cycle | flat, placed: -255.6 ps (wires 470 ps against 328) | F4, aed434e |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, 5a37872 |
@@ -37,14 +38,18 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | top's own size | about 17,000 cells | 33,655 synthesised, 46,485 placed | T4, aed434e |
 | block size | about 185,000 instances | about 164,000 synthesised, 193,000 placed | B4, T4 |
 | top outline | about 2.5:1 | 693.8 x 302.9 um (2.29:1) | T4, aed434e |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | signoff mutants, 08147ac |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | signoff mutants, 08147ac |
+| mutants, bank | 26 of 30 and 14 of 20 | 30 of 30, control 13 of 20 (open) | S1, 7dd0757 |
+| coverage | 90 % of lines and branches | 99.2 % of lines, 95.2 % of branches | signoff coverage, 7dd0757 |
+| static IR drop, bank | 0.8 % at full load (its share of 3 %) | 1.01 % VDD, 0.96 % VSS (open) | S1, 7dd0757 |
+| bank DRC and LVS | none beyond a stock block's | pass | S1, 7dd0757 |
 | idle power | at most 15 % of full load | not measured | |
 | one-window power | at most 60 % of full load | not measured | |
 | flops behind clock gates | at least 95 % | 97.81 % over both placed levels (bank 98.4 %, top 93.6 %) | `make check-gating` on B4 and T3 |
-| static IR drop | at most 3 % per rail | not measured | |
+| static IR drop, both levels | at most 3 % per rail | not measured (the top has no routed grid) | |
 | top channels | at most 10 um | 9.792 um | T4, aed434e |
 | top routing | no overflow | trial global route: 64,533, over the north row (fill bus) | T4, aed434e |
-| sign-off | SIGNOFF PASS at both levels | not run | |
+| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF FAIL (S1); top: not run | S1, 7dd0757 |
 
 ## Tools
 
@@ -74,6 +79,8 @@ copy with a turned macro). It takes about 20 minutes on 8 cores.
 | `make cache-place` | the top's floorplan, grid, scan, placement, stitch, repair and reports |
 | `make cache-flat-timing` | both placed levels timed flat, with the loop stage by stage |
 | `make check-gating` | the share of flops behind clock gates over both levels |
+| `make bank-gds`, `make bank-views-routed` | the bank's clock tree, routing, fill, GDS and routed views |
+| `make bank-signoff` | the bank's whole sign-off run |
 | `make model` | the two Murphi models of the window order and the pipeline |
 | `tb/run.sh` | the twelve testbench runs in Verilator, outside signoff |
 
