@@ -56,10 +56,10 @@
       "+test=one_window",
       "+test=misses",
       "+test=stream +seed=1",
-      "+test=parity +meta_parity_fault=u_bank2.u_meta0",
+      "+test=parity +meta_parity_fault=u_meta0.u_ram",
       "+test=resets",
       "+test=ahb",
-      "+test=tap +ram_fault=u_bank5.u_meta1",
+      "+test=tap +ram_fault=u_meta1.u_ram",
       "+test=bist_fail +ram_fault=u_ram"
     ]
   },

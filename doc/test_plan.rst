@@ -41,6 +41,14 @@ other case either outcome is accepted.
 Checks
 ------
 
+No output is judged before the core reset has acted. Gate-level runs start
+every flop, memory and synchroniser from a random value, and ``rst_n`` passes
+two synchroniser flops before the synchronised reset acts, so the monitor
+starts at the third rising edge of ``clk`` after ``rst_n`` is first asserted.
+The first reset of a run holds ``hresetn`` low for at least three edges of
+``hclk``, and every AHB-Lite and test access port check comes after it.
+``trst_n`` acts at once.
+
 The monitor makes these checks in every run.
 
 =============================== =================================================
@@ -87,8 +95,11 @@ Some runs add checks of their own.
 check                           rule
 =============================== =================================================
 throughput                      the workload delivers at least two windows per
-                                cycle, and the conflict run loses at most one
-                                window per conflict
+                                cycle, the conflict run loses at most one
+                                window per conflict, and the trained way 1 loop
+                                of the stream run delivers at least 76 windows
+                                in 40 cycles, which an untrained line in bank 0
+                                cuts to about 20
 redirect latency                the first window of a redirect to a line in the
                                 bank of its pointer is at the ``uq_`` ports five
                                 cycles after the redirect
@@ -165,18 +176,20 @@ misses               a plain miss after reset; a fill buffered while its     R4
                      then invalidated, after which each of the 1,024 lines
                      must give a miss request
 stream               targets that differ from the predicted line only in     R2, R3,
-                     set or only in bank; a trained line whose way is        R4
-                     refilled before its training is due, after which the
-                     refilled line must cause no re-issue; credits held
-                     back, returned one at a time and at random, and
-                     targets arriving late and pausing, on a trained loop
-                     in way 1 that must cost no re-issue; the second line
-                     of a trained 8-line loop replaced by a line whose
-                     place differs in one pointer bit, for each of the ten
-                     bits, and put back, in a loop over seven banks and in
-                     one held in bank 0; random traffic with redirects,
-                     wrong banks, duplicate fills and four lines per set,
-                     ending without a redirect (``+seed``)
+                     set or only in bank; a trained line in bank 6 and one   R4
+                     in bank 0 whose way is refilled before its training
+                     is due, after which the refilled line must cause no
+                     re-issue; credits held back, returned one at a time
+                     and at random, and targets arriving late and pausing,
+                     on a trained loop in way 1 whose way 0 lines are
+                     invalidated before it is filled, which must cost no
+                     re-issue; the second line of a trained 8-line loop
+                     replaced by a line whose place differs in one pointer
+                     bit, for each of the ten bits, and put back, in a loop
+                     over seven banks and in one held in bank 0; random
+                     traffic with redirects, wrong banks, duplicate fills
+                     and four lines per set, ending without a redirect
+                     (``+seed``)
 parity               ``+meta_parity_fault=u_bank2.u_meta0``; the line in
                      the failing way must miss and be refilled
 resets               ``rst_n`` alone in mid-traffic followed by a target, a  R5, R6,
@@ -205,6 +218,12 @@ bist_fail            ``+ram_fault=u_ram``, a fault in all 48 macros;
                      flag every one
 ==================== ======================================================= ========
 
+The bank's configuration names the faulty macros ``u_meta0.u_ram`` (parity)
+and ``u_meta1.u_ram`` (tap), because its netlist flattens each macro's
+instance to a name such as ``u_u_meta1.u_ram`` and one name must match both
+the RTL and the netlist. The parity fault then lies in set 9 of way 0 in every
+bank, and the tap run must flag the six way 1 metadata macros.
+
 The misses run finds the invalidation's cycle from the block's behaviour.
 The testbench starts each CONTROL write at the same phase of ``hclk`` against
 ``clk``, so the invalidation reaches the core the same number of cycles after
@@ -226,9 +245,11 @@ Running
 
 ``tb/run.sh`` builds the testbench with the files listed in ``design.json``
 and runs every run, or those named on its command line, with logs in
-``build/bench/``. ``+trace`` prints every target, redirect, window, fill and
-miss request. The twelve runs simulate about 36,000 core cycles and take
-about one second together, after a build of about 80 seconds.
+``build/bench/``. ``BENCH_DESIGN=designs/uop_bank.json`` selects the bank's
+file list and runs, and ``BENCH_OUT`` another log folder. ``+trace`` prints
+every target, redirect, window, fill and miss request. The twelve runs
+simulate about 36,000 core cycles and take about one second together, after a
+build of about 80 seconds.
 
 Not covered
 -----------
@@ -250,3 +271,26 @@ invalidation discards it cannot be made at the pins with a miss waiting. No
 lookup is issued during the wait, so the bank drains its buffer and the credit
 returns before the decoder's fill arrives. The misses run covers the fill
 register only with a fill taken in the cycle before the invalidation.
+
+Six of the bank's 20 control mutants are not caught. Three of them cannot be
+reached from the pins of the top, and the other three are the terms that drop
+a training for a fill into its set.
+
+============================== ===================================================
+mutant                         why it is not caught
+============================== ===================================================
+``bist_clear_q`` stuck at 0    the sequencer raises ``bist_clear`` at the same
+in the BIST gate enable        edge as ``bist_en``, so ``bist_mode_q`` opens the
+                               gate in the same cycle and the term is redundant
+``~rst_n`` stuck at 1 in the   the extra clocks load only the collars' address
+BIST gate enable               and data registers, whose values reach no macro
+                               and no output outside a BIST run
+``done_set_q`` loaded in every ``fl_done_set`` then differs only while ``fl_done``
+cycle                          is low, and the top reads it only with ``fl_done``
+training dropped for a fill    reachable, since a training that is kept writes
+into its set                   the old line's pointers into the new line, but
+                               the refilled-line cases in banks 6 and 0 do not
+                               catch them, and no run yet places a fill into
+                               the trained set in the cycles that these terms
+                               decide
+============================== ===================================================

@@ -2,10 +2,12 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
+design=${BENCH_DESIGN:-design.json}
+export design
 mkdir -p "$out"
 
-files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + ["sim/ICGx1_ASAP7_75t_R.sv", "sim/fakeram7_64x256.sv", "sim/fakeregfile_64x64.sv"] + d["bench"]["files"]))')
+files=$(python3 -c 'import json, os; d = json.load(open(os.environ["design"])); print(" ".join(d["files"] + ["sim/ICGx1_ASAP7_75t_R.sv", "sim/fakeram7_64x256.sv", "sim/fakeregfile_64x64.sv"] + d["bench"]["files"]))')
 
 verilator --binary --timing -j 4 --top-module uop_cache_tb --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
@@ -15,7 +17,7 @@ verilator --binary --timing -j 4 --top-module uop_cache_tb --timescale 1ns/1ps \
 }
 
 status=0
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' |
+python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["design"]))["bench"]["plusargs"]))' |
 while read -r plusargs; do
   if [ $# -gt 0 ]; then
     wanted=0

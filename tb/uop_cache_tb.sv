@@ -131,14 +131,17 @@ module uop_cache_tb;
     $finish;
   endtask
 
-  // reset shadows, the same two flops as the block's synchronisers
-  logic [1:0] core_sync = 2'b00;
+  // Reset shadows, the same two flops as the block's synchronisers. They start
+  // high because the block's own flops start anywhere, so nothing is judged
+  // until rst_n has passed both and a third edge has acted on it.
+  logic [1:0] core_sync = 2'b11;
   bit         core_armed = 1'b0;
   bit         core_in_reset = 1'b1;
   bit         core_was_in_reset = 1'b0;
   bit         core_running_next = 1'b0;
-  logic [1:0] fabric_sync = 2'b00;
+  logic [1:0] fabric_sync = 2'b11;
   bit         fabric_running_next = 1'b0;
+  int         fabric_reset_edges = 0;
 
   // target stream and scoreboard
   addr_t ft_pending[$];
@@ -210,7 +213,7 @@ module uop_cache_tb;
   endfunction
 
   function automatic void check_reset_outputs();
-    if (!(core_armed && core_in_reset))
+    if (!core_in_reset)
       return;
     if (ft_ready === 1'b1)
       fail("ft_ready high in a reset cycle");
@@ -254,7 +257,7 @@ module uop_cache_tb;
   endfunction
 
   function automatic void track_redirect();
-    if (!redir_valid || (core_armed && core_in_reset))
+    if (!redir_valid || core_in_reset)
       return;
     note($sformatf("redirect to %h, pointer %h", redir_addr, redir_ptr));
 
@@ -370,7 +373,7 @@ module uop_cache_tb;
   endfunction
 
   function automatic void track_credits();
-    if (core_armed && core_in_reset) begin
+    if (core_in_reset) begin
       queue_uops = 0;
       return;
     end
@@ -458,7 +461,7 @@ module uop_cache_tb;
 
   function automatic void track_miss_requests();
     bit held;
-    if (core_armed && core_in_reset) begin
+    if (core_in_reset) begin
       req_prev_valid = 1'b0;
       return;
     end
@@ -491,24 +494,26 @@ module uop_cache_tb;
     cycle++;
     core_in_reset = !core_sync[1];
 
-    check_reset_outputs();
-    check_bist_quiet();
-    if (core_armed && core_in_reset && !core_was_in_reset)
-      core_reset_seen();
-    if (core_armed && !core_in_reset && core_was_in_reset) begin
-      model.invalidate_end(cycle);
-      if (first_cycle_check && (ft_ready !== 1'b1 || fill_ready !== 1'b1))
-        fail($sformatf("ft_ready %b and fill_ready %b in the first cycle after the core reset", ft_ready, fill_ready));
-    end
-    core_was_in_reset = core_armed && core_in_reset;
+    if (core_armed) begin
+      check_reset_outputs();
+      check_bist_quiet();
+      if (core_in_reset && !core_was_in_reset)
+        core_reset_seen();
+      if (!core_in_reset && core_was_in_reset) begin
+        model.invalidate_end(cycle);
+        if (first_cycle_check && (ft_ready !== 1'b1 || fill_ready !== 1'b1))
+          fail($sformatf("ft_ready %b and fill_ready %b in the first cycle after the core reset", ft_ready, fill_ready));
+      end
+      core_was_in_reset = core_in_reset;
 
-    track_redirect();
-    track_targets();
-    check_slots();
-    track_credits();
-    track_fills();
-    track_miss_requests();
-    decoder_step();
+      track_redirect();
+      track_targets();
+      check_slots();
+      track_credits();
+      track_fills();
+      track_miss_requests();
+      decoder_step();
+    end
 
     core_sync = {core_sync[0], rst_n};
     core_running_next = core_sync[1];
@@ -526,6 +531,7 @@ module uop_cache_tb;
   always @(posedge hclk) begin
     fabric_sync = {fabric_sync[0], hresetn};
     fabric_running_next = fabric_sync[1];
+    fabric_reset_edges = hresetn ? 0 : fabric_reset_edges + 1;
   end
 
   // engine, driving the core-side inputs at the falling edge
@@ -715,6 +721,8 @@ module uop_cache_tb;
     hresetn = 1'b0;
     trst_n = 1'b0;
     step(8);
+    while (fabric_reset_edges < 3)
+      @(posedge hclk);
     @(negedge tck);
     trst_n = 1'b1;
     @(negedge hclk);
@@ -1612,6 +1620,9 @@ module uop_cache_tb;
     logic [31:0] reissues_before;
     logic [31:0] now;
     int    seed;
+    int    refill_banks[$] = '{6, 0};
+    int    refill_sets[$] = '{12, 50};
+    int    windows_before;
     $display("stream: aliases in bank and set, training against fills, credits, late targets, random traffic");
 
     // targets that differ from the predicted line only in set or in bank
@@ -1653,42 +1664,52 @@ module uop_cache_tb;
     retrain_aliases(single, aliases);
 
     // a training that is due after its line's way has been refilled
-    line = line_at(6, 12, 'h4100, 5);
-    neighbour = line_at(6, 12, 'h4101, 6);
-    next1 = line_at(1, 13, 'h4102, 7);
-    next2 = line_at(2, 14, 'h4103, 8);
-    newcomer = line_at(6, 12, 'h4104, 9);
-    second_newcomer = line_at(6, 12, 'h4105, 10);
-    tail1 = line_at(3, 15, 'h4106, 11);
-    tail2 = line_at(4, 16, 'h4107, 12);
-    fill_lines('{line, neighbour, next1, next2, tail1, tail2});
-    redirect(line, make_ptr(line, 0), '{next1, next2, line, next1, next2, line, next1, next2});
-    wait_drained(1000, "training before the refill");
-    stale_check = 1'b0;
-    redirect(line, make_ptr(line, 0), '{newcomer, second_newcomer});
-    wait_drained(2000, "refill of a trained line");
-    stale_check = 1'b1;
-    for (int way = 0; way < 2; way++) begin
-      step(20);
-      ahb_read(REG_REISSUES, reissues_before);
-      redirect(second_newcomer, make_ptr(second_newcomer, way), '{tail1, tail2});
-      wait_drained(1000, "refilled line");
-      step(20);
-      ahb_read(REG_REISSUES, now);
-      if (now != reissues_before)
-        fail($sformatf("refilled line in way %0d carries pointers from before its fill (%0d re-issues)", way, now - reissues_before));
+    foreach (refill_banks[pass]) begin
+      line = line_at(refill_banks[pass], refill_sets[pass], 'h4100 + 'h10 * pass, 5);
+      neighbour = line_at(refill_banks[pass], refill_sets[pass], 'h4101 + 'h10 * pass, 6);
+      next1 = line_at(1, 13, 'h4102 + 'h10 * pass, 7);
+      next2 = line_at(2, 14, 'h4103 + 'h10 * pass, 8);
+      newcomer = line_at(refill_banks[pass], refill_sets[pass], 'h4104 + 'h10 * pass, 9);
+      second_newcomer = line_at(refill_banks[pass], refill_sets[pass], 'h4105 + 'h10 * pass, 10);
+      tail1 = line_at(3, 15, 'h4106 + 'h10 * pass, 11);
+      tail2 = line_at(4, 16, 'h4107 + 'h10 * pass, 12);
+      fill_lines('{line, neighbour, next1, next2, tail1, tail2});
+      redirect(line, make_ptr(line, 0), '{next1, next2, line, next1, next2, line, next1, next2});
+      wait_drained(1000, "training before the refill");
+      stale_check = 1'b0;
+      redirect(line, make_ptr(line, 0), '{newcomer, second_newcomer});
+      wait_drained(2000, "refill of a trained line");
+      stale_check = 1'b1;
+      for (int way = 0; way < 2; way++) begin
+        step(20);
+        ahb_read(REG_REISSUES, reissues_before);
+        redirect(second_newcomer, make_ptr(second_newcomer, way), '{tail1, tail2});
+        wait_drained(1000, "refilled line");
+        step(20);
+        ahb_read(REG_REISSUES, now);
+        if (now != reissues_before)
+          fail($sformatf("refilled line in bank %0d way %0d carries pointers from before its fill (%0d re-issues)",
+                         refill_banks[pass], way, now - reissues_before));
+      end
     end
 
     // credits held back, then returned one at a time, on a loop in way 1
+    // The shadows are invalidated before the loop is filled, so that way 0 of
+    // every loop set is empty while its way 1 line is trained.
     way1_loop(loop, shadows, '{0, 7, 4, 1}, 16, 3, 'h4200);
     fill_lines(shadows);
+    invalidate_by_ahb();
     fill_lines(loop);
     redirect(loop[0], make_ptr(loop[0], 1), loop[1:$]);
     stream_until(loop, 3 * loop.size(), 4000, "credit loop training");
+    windows_before = path_delivered;
     fork
       read_reissues(reissues);
       stream_for(loop, 40);
     join
+    if (path_delivered - windows_before < 76)
+      fail($sformatf("trained loop in way 1: %0d windows in 40 cycles, expected two per cycle",
+                     path_delivered - windows_before));
     credit_mode = CREDIT_STOP;
     stream_for(loop, 100);
     if (queue_uops == 0)
