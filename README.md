@@ -12,8 +12,9 @@ AHB-Lite registers, the memory BIST sequencer and the test access port.
 ![The placed top, eight banks about the spine (run T4)](runs/uop_cache_placed.png)
 
 The design is not signed off. The bank is routed to GDS and its whole
-sign-off run fails on 30 ps of setup, 1.01 % of IR drop, a testbench fault
-in gate-level simulation and the control mutants. The top is placed and
+sign-off run (S1) failed on 30 ps of setup and 1.01 % of IR drop, besides a
+testbench fault in gate-level simulation and the control mutants, which have
+been fixed and rerun on their own since. The top is placed and
 misses setup by 227 ps on the pointer loop and the check stage; its
 routing, GDS and sign-off run are open. `signoff/pending` lists every known
 miss with its figure.
@@ -39,7 +40,8 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | block size | about 185,000 instances | about 164,000 synthesised, 193,000 placed | B4, T4 |
 | top outline | about 2.5:1 | 693.8 x 302.9 um (2.29:1) | T4, aed434e |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | signoff mutants, 08147ac |
-| mutants, bank | 26 of 30 and 14 of 20 | 30 of 30, control 13 of 20 (open) | S1, 7dd0757 |
+| mutants, bank | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | signoff mutants on the bank, e14b235 |
+| gate-level simulation | every run on both netlists | 96 of 96 pass on the bank's netlists | signoff gatesim on the bank, e14b235 |
 | coverage | 90 % of lines and branches | 99.2 % of lines, 95.2 % of branches | signoff coverage, 7dd0757 |
 | static IR drop, bank | 0.8 % at full load (its share of 3 %) | 1.01 % VDD, 0.96 % VSS (open) | S1, 7dd0757 |
 | bank DRC and LVS | none beyond a stock block's | pass | S1, 7dd0757 |
