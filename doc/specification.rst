@@ -439,8 +439,9 @@ planned 21,000 cells within the accepted range is therefore 6, at which the
 bank synthesises to 16,307 cells (2,157 um2 of standard cells) and places to
 18,307. At 54 % of the synthesised area the floorplan gives a core of 158.5 by
 105.3 um and a die of 160.7 by 107.5 um (1.50 to 1), smaller than the
-estimate because the cells are smaller than planned. The top's width and
-height below follow from this outline once the top is placed.
+estimate because the cells are smaller than planned. Placed on this bank,
+the top measures 693.8 by 302.9 um (2.29 to 1), with channels of 9.792 um
+and the spine at 77.22 um; the estimate below is kept for its derivation.
 
 The row of data macros takes 133 um of the 168 um width, which leaves 35 um
 for the two shared pin channels and the halos. The band between the data
