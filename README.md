@@ -45,6 +45,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | coverage | 90 % of lines and branches | 99.2 % of lines, 95.2 % of branches | signoff coverage, 7dd0757 |
 | static IR drop, bank | 0.8 % at full load (its share of 3 %) | 1.01 % VDD, 0.96 % VSS (open) | S1, 7dd0757 |
 | bank DRC and LVS | none beyond a stock block's | pass | S1, 7dd0757 |
+| bank power | reported beside the limits | 43.0 mW for bank 0 in the full-load run, 39.2 mW of it the macros at the specification's access power (an estimate) | S1, 7dd0757 |
 | idle power | at most 15 % of full load | not measured | |
 | one-window power | at most 60 % of full load | not measured | |
 | flops behind clock gates | at least 95 % | 97.81 % over both placed levels (bank 98.4 %, top 93.6 %) | `make check-gating` on B4 and T3 |
