@@ -73,7 +73,7 @@ bank-early: $(BANK)/3_4_place.odb
 # bank back end: clock tree, routing, GDS, routed views and its sign-off run
 include flow/uop_bank/backend.mk
 
-# top synthesis, with the bank as a hardened block
+# top synthesis, with the bank as a black box whose views come from the placed bank
 CACHE = build/cache
 CACHE_CONFIG = flow/uop_cache/config.mk
 CACHE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CACHE_CONFIG) \
@@ -96,10 +96,10 @@ $(CACHE)/1_synth.v: $(CACHE_RTL) $(CACHE_CONFIG) $(CACHE_SDC) $(CACHE)/bank/uop_
 	$(CACHE_ORFS) $(CURDIR)/$(CACHE)/orfs/results/asap7/uop_cache/base/1_2_yosys.v
 	cp $(CACHE)/orfs/results/asap7/uop_cache/base/1_2_yosys.v $@
 
-# top stages, four threads
+# top stages, four threads, on the routed bank's views
 CACHE_STAGE_DEPS = flow/scripts/load.tcl $(CACHE_CONFIG) $(CACHE_SDC) \
-  $(CACHE)/bank/uop_bank.lef $(CACHE)/bank/uop_bank_slow.lib $(CACHE)/bank/uop_bank_fast.lib
-cache_stage = $(CACHE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl \
+  $(BANK_VIEWS)/uop_bank.lef $(BANK_VIEWS)/uop_bank_slow.lib $(BANK_VIEWS)/uop_bank_fast.lib
+cache_stage = $(CACHE_ORFS) NUM_CORES=4 BANK_DIR=$(CURDIR)/$(BANK_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl \
   RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 .PHONY: cache-floorplan cache-place cache-flat-timing
@@ -140,6 +140,9 @@ cache-flat-timing: $(CACHE)/3_5_report.done $(BANK)/3_4_place.odb
 	  FLAT_SDC=constraints/uop_cache_func.sdc \
 	  sta -no_init -exit scripts/flat_timing.tcl > $(CACHE)/reports/flat_timing_$$corner.rpt || exit 1; \
 	done
+
+# top back end: clock tree, routing, GDS and its sign-off run
+include flow/uop_cache/backend.mk
 
 cache-early: $(CACHE)/1_synth.v
 	signoff run signoff/uop_cache.toml --early $(CACHE)/1_synth.v --out build/signoff_early_cache
@@ -198,3 +201,21 @@ ci-floorplan: $(BANK)/3_4_place.odb
 check-gating: $(BANK)/3_4_place.odb $(CACHE)/3_4_place.odb
 	CHECK_DBS="$(CURDIR)/$(BANK)/3_4_place.odb 8 $(CURDIR)/$(CACHE)/3_4_place.odb 1" GATED_MIN_PCT=95 \
 	  openroad -exit -no_init -no_splash scripts/clock_gating.tcl
+
+# the top's bump feed points for the sign-off's static IR analysis, written from its final grid
+signoff/uop_cache_bumps.toml: $(CACHE)/6_final.odb scripts/bump_sources.tcl
+	BUMP_DB=$(CACHE)/6_final.odb BUMP_OUT=$@ openroad -exit -no_init -no_splash scripts/bump_sources.tcl
+
+# combined static drop of the top and the worst bank from both levels' whole sign-off runs
+.PHONY: ir-combined ir-combined-fault
+ir-combined:
+	tclsh scripts/ir_combined.tcl build/signoff/bank_full/report.json build/signoff/cache_full/report.json
+
+# a report without the figure and one with too high a drop must both fail
+ir-combined-fault:
+	! tclsh scripts/ir_combined.tcl tests/cases/ir_report_no_figure.json tests/cases/ir_report_no_figure.json
+	tclsh scripts/ir_combined.tcl tests/cases/ir_report_high.json tests/cases/ir_report_high.json | grep -q "ir_drop_combined FAIL" && \
+	  ! tclsh scripts/ir_combined.tcl tests/cases/ir_report_high.json tests/cases/ir_report_high.json > /dev/null
+
+# the project's own checks beside sign-off
+include scripts/four_state.mk

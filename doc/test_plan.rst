@@ -294,3 +294,110 @@ into its set                   the old line's pointers into the new line, but
                                the trained set in the cycles that these terms
                                decide
 ============================== ===================================================
+
+Four-state simulation
+---------------------
+
+A short simulation in Icarus Verilog shows that no control output is unknown
+after reset, with every clock running and with ``tck`` stopped. Its
+testbench ``four_state_tb`` (``tb/four_state_tb.sv``) is separate from
+``uop_cache_tb``. No flop, latch or memory is initialised, so each starts at
+X. Every input has a known value at all times. The valids are low except for
+one lookup and its fill, ``fill_req_ready`` and ``ahb_hready`` are high,
+``uq_credit`` is 0, ``tms`` is high, and ``scan_en`` and ``test_mode`` are
+low. In the first cycle after the synchronised core reset ends, a redirect
+looks up a line in bank 7 that no fill has written, so its macros read X.
+The miss request is answered with the line four cycles later, and its window
+must be delivered. Twenty ``hclk`` cycles after ``hresetn`` a read of
+BIST_STATUS must end with OKAY. Each run lasts 400 core cycles after the
+resets end.
+
+======== ====================================================================
+run      resets and clocks
+======== ====================================================================
+running  ``clk``, ``hclk`` and ``tck`` run. ``rst_n``, ``hresetn`` and
+         ``trst_n`` are asserted from time 0 and released together at
+         20.3 ns, while ``tck`` is low.
+stopped  ``tck`` stays at 0. ``trst_n`` starts high and is pulsed low from 4
+         to 12 ns. ``rst_n`` and ``hresetn`` are driven as in the running run.
+======== ====================================================================
+
+Each signal is judged 20 ps before every rising edge of its clock, from the
+edge given below to the end of the run, and must be 0 or 1. Edges are counted
+from the assertion of the signal's reset. The judged outputs are those on
+which a neighbour acts without a qualifier. The test access port and the
+BIST request are judged through the hierarchy. In a netlist their flops are
+found by instance name (``scripts/four_state_probes.py``), and the run fails
+when one of the four groups has none.
+
+========================================= ========= =========== ==================================
+signal                                    clock     judged from reason
+========================================= ========= =========== ==================================
+``ft_ready``, ``fill_ready``,             ``clk``   edge 3      gated by the synchronised core
+``fill_req_valid``, ``uq_valid``                                reset, which is low after two edges
+``ahb_hreadyout``                         ``hclk``  edge 3      gated by the synchronised fabric
+                                                                reset
+``ahb_hresp``                             ``hclk``  edge 4      a register, reset at edge 3
+``tdo``                                   ``tck``   ``trst_n``  reset asynchronously, and judged at
+                                          and       low         every edge of ``clk`` too, since
+                                          ``clk``               ``tck`` may be stopped
+``u_tap.state``, ``u_tap.instruction``    ``clk``   ``trst_n``  reset asynchronously
+                                                    low
+``u_bist_seq.start`` (RTL) or             ``clk``   edge 4      the BIST request at the core and
+``u_tap.bist_start`` (netlist),                                 the sequencer's run flag, reset at
+``u_bist_seq.busy``                                             edge 3
+========================================= ========= =========== ==================================
+
+Data outputs are qualified by a valid and are only noted in the log.
+``uq_uops`` is known from core edge 5 (6 in the synthesised netlist),
+``ahb_hrdata`` from fabric edge 4, and ``scan_out`` throughout, since it is
+tied low until the chains are stitched. ``fill_req_addr`` is known only from
+the first miss request, because its register has no reset.
+
+Icarus Verilog 13 cannot compile the RTL. It rejects the indexed part
+selects of packed two-dimensional arrays in ``uop_issue`` and ``uop_bank``
+and stops on the arrays of packed structures in ``uop_check``. The runner
+therefore elaborates the RTL with Yosys (``read_slang``, hierarchy kept)
+into a word-level Verilog model and simulates that with the models in
+``sim/``. The model's muxes give X on an unknown select wherever their inputs
+differ, as gates do, where an ``if`` statement of the RTL would take its
+``else`` branch. An unknown that an RTL simulation would hide can therefore
+show in the model.
+
+With ``FOUR_STATE_NETLISTS`` set to the top's and the bank's netlists, the
+same testbench runs on them with the platform's cell models
+(``$FLOW_HOME/platforms/asap7/verilog/stdcell``) and the memory models of
+``sim/``. The platform ships RVT models only, so the runner renames a copy
+of them for the SLVT cells in its output folder. The clock gates are then
+the platform's ``ICGx1_ASAP7_75t_R``, whose latch is a UDP that passes an
+unknown enable to the gated clock. Every gate that clocks a reset flop has
+its enable held high while its reset is asserted (see the specification,
+section Clock structure), so its latch holds a 1 before the synchronous
+resets act.
+
+``make four-state`` runs both runs on the RTL in about four seconds.
+``make four-state-netlist`` runs them on ``build/cache/6_final.v`` and
+``build/bank/6_final.v`` and fails when either is missing.
+``make four-state-fault`` applies ``tests/cases/four_state_no_reset.patch``,
+which removes the reset of the fetch-target queue's ready register, to a
+copy of the RTL, and passes only when both runs fail on ``ft_ready``.
+``scripts/four_state.sh`` prints one line for each run and writes its model
+and logs to ``build/four_state`` (``FOUR_STATE_OUT``). It fails on a compile
+error, a missing file, a step longer than 60 seconds (300 on netlists) and a
+run without a verdict.
+
+======================================= ======= ====================================================
+design                                  run     result
+======================================= ======= ====================================================
+RTL                                     running PASS, the window delivered and the read OKAY
+RTL                                     stopped PASS, the window delivered and the read OKAY
+RTL without the ready register reset    running FAIL ``ft_ready`` unknown at 22.756 ns, core cycle 21
+RTL without the ready register reset    stopped FAIL ``ft_ready`` unknown at 22.756 ns, core cycle 21
+synthesised netlists of the top and the running PASS, 20 port flops and 2 request flops judged
+bank (``1_synth.v``)
+synthesised netlists                    stopped PASS
+======================================= ======= ====================================================
+
+The synthesised netlists take about 75 seconds for both runs. The final
+netlists had not been built when these runs were made, so the check has not
+run on them.

@@ -144,9 +144,9 @@ load_ff = 5
 # the bank, hardened once and placed eight times
 [[macro]]
 name = "uop_bank"
-lef = "build/bank/uop_bank.lef"
+lef = "build/bank/views/uop_bank.lef"
 gds = "build/bank/6_final.gds"
-lib = { slow = "build/bank/uop_bank_slow.lib", typical = "build/bank/uop_bank_typical.lib", fast = "build/bank/uop_bank_fast.lib" }
+lib = { slow = "build/bank/views/uop_bank_slow.lib", typical = "build/bank/views/uop_bank_typical.lib", fast = "build/bank/views/uop_bank_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

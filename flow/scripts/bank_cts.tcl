@@ -103,24 +103,24 @@ dict for {key iterms} $groups {
   puts "cts: [lmap pin $pins {get_full_name $pin}] clocked from [$trunk getName]"
 }
 
-# the registered set and way that select the pointers and the valid bit for the nl_* outputs are clocked from
-# the same tap as the macros, ahead of the leaves. their D inputs come straight from the lk_* pins and had
-# 80 ps to spare, while nl_valid missed by 64 ps
-set loop_registers [get_cells {read_set_q* read_way_q*}]
+# the registered set, way and valid group that select the pointers and the valid bit for the nl_* outputs are
+# clocked from the metadata read clock's tap, ahead of the leaves. on the mean tap nl_valid missed by 32 ps
+# after routing, while their D inputs, which come straight from the lk_* pins, had over 140 ps to spare
+set loop_registers [get_cells {read_set_q* read_way_q* valid_group_q*}]
 set clock_pins [get_pins -of_objects $loop_registers -filter "lib_pin_name == CLK"]
 set x 0.0
 set y 0.0
 foreach pin $clock_pins {
   set iterm [sta::sta_to_db_pin $pin]
   $iterm disconnect
-  $iterm connect $mean
+  $iterm connect $early
   lassign [[$iterm getInst] getLocation] inst_x inst_y
   set x [expr {$x + double($inst_x) / $dbu / [llength $clock_pins]}]
   set y [expr {$y + double($inst_y) / $dbu / [llength $clock_pins]}]
 }
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$mean getName]] -load_pins $clock_pins \
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$early getName]] -load_pins $clock_pins \
   -location [list $x $y] -buffer_name clkbuf_loop -net_name clknet_loop
-puts "cts: [llength $clock_pins] loop registers clocked from [$mean getName]"
+puts "cts: [llength $clock_pins] loop registers clocked from [$early getName]"
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

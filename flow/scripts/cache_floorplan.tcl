@@ -77,24 +77,9 @@ set middle_west [expr {$strip_x + $bank_width + $channel}]
 set middle_east [expr {$middle_west + 2 * $bank_width + $channel}]
 set centre [expr {$die_width / 2}]
 
-# fill pins are spread on M7 tracks over the middle banks, so each drops straight to the spine;
-# left to the pin placer they gathered over the middle channel and their buffers filled it
-set fill_ports [lsort -dictionary [lmap port [get_ports fill_*] {get_name $port}]]
-set track 0.064
-set first [expr {ceil(($middle_west + 2.0 - 0.016) / $track)}]
-set last [expr {floor(($middle_east - 2.0 - 0.016) / $track)}]
-set step [expr {int(($last - $first) / ([llength $fill_ports] - 1))}]
-if {$step < 2} {
-  error "fill pins do not fit over the middle banks"
-}
-set index 0
-foreach port $fill_ports {
-  set x [expr {0.016 + ($first + $index * $step) * $track}]
-  place_pin -pin_name $port -layer M7 -location [list $x $die_height] -pin_size {0.064 0.256} \
-    -force_to_die_boundary
-  incr index
-}
-
+# fill pins over the middle banks, on M7 tracks that the power grid stage chooses between its straps
+set_io_pin_constraint -pin_names [get_ports fill_*] \
+  -region top:[expr {$middle_west + 2}]-[expr {$middle_east - 2}]
 set_io_pin_constraint -pin_names [get_ports {ft_* redir_*}] \
   -region left:$spine_bottom-$spine_top
 set_io_pin_constraint -pin_names [get_ports {uq_*}] \

@@ -25,4 +25,46 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# fill pins move onto M7 tracks in the gaps between the M7 straps over the middle banks, so each drops straight
+# to the spine. a pin beside a strap left its column with no routing capacity over the bank, where no
+# horizontal layer is free to step aside, and the first global route overflowed by 64,533
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set middle_west [expr {double([[[$block findInst u_bank1] getBBox] xMin]) / $dbu + 2.0}]
+set middle_east [expr {double([[[$block findInst u_bank2] getBBox] xMax]) / $dbu - 2.0}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      lappend straps [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+  }
+}
+set straps [lsort -real -index 0 -unique $straps]
+set track 0.064
+set clearance 0.4
+set tracks {}
+foreach west [lrange $straps 0 end-1] east [lrange $straps 1 end] {
+  set low [expr {[lindex $west 1] + $clearance}]
+  set high [expr {[lindex $east 0] - $clearance}]
+  if {$low < $middle_west || $high > $middle_east} continue
+  for {set index [expr {int(ceil(($low - 0.016) / $track))}]} {0.016 + $index * $track <= $high} {incr index 2} {
+    lappend tracks [expr {0.016 + $index * $track}]
+  }
+}
+set fill_ports [lsort -dictionary [lmap port [get_ports fill_*] {get_name $port}]]
+if {[llength $tracks] < [llength $fill_ports]} {
+  error "[llength $fill_ports] fill pins do not fit on [llength $tracks] free M7 tracks over the middle banks"
+}
+set index 0
+foreach port $fill_ports {
+  set x [lindex $tracks [expr {$index * [llength $tracks] / [llength $fill_ports]}]]
+  place_pin -pin_name $port -layer M7 -location [list $x $die_height] -pin_size {0.064 0.256} \
+    -force_to_die_boundary
+  incr index
+}
+puts "pdn: [llength $fill_ports] fill pins on [llength $tracks] free M7 tracks"
+
 write_db $::env(BUILD_DIR)/2_4_pdn.odb

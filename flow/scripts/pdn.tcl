@@ -18,8 +18,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # the macros' M4 rails join the M5 straps that pass over them
 set halo $::env(MACRO_HALO)
-define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+define_pdn_grid -name data_macros -macro -cells fakeram7_64x256 -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid data_macros -layers {M4 M5}
+
+# the metadata macros are 8.4 um wide, so the core's 5.4 um pitch crossed each of their rails once or twice
+# and left them 1 % below the supply. their own M5 straps at 1.08 um cross every rail eight times
+define_pdn_grid -name meta_macros -macro -cells fakeregfile_64x64 -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid meta_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid meta_macros -layers {M4 M5}
+add_pdn_connect -grid meta_macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -1,4 +1,4 @@
-BANK_BACKEND_ORFS = $(BANK_ORFS) HOLD_SLACK_MARGIN=6
+BANK_BACKEND_ORFS = $(BANK_ORFS) HOLD_SLACK_MARGIN=6 REPAIR_TNS_PCT=100 REPAIR_PASSES=4 GRT_CRITICAL_NETS_PCT=10
 bank_backend_stage = $(BANK_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 .PHONY: bank-cts bank-route bank-final bank-gds bank-views-routed bank-signoff
@@ -12,17 +12,21 @@ $(BANK)/4_1_cts.odb: $(BANK)/3_4_place.odb flow/scripts/bank_cts.tcl $(STAGE_DEP
 # routing
 bank-route: $(BANK)/5_2_route.odb
 
-$(BANK)/5_1_grt.odb: $(BANK)/4_1_cts.odb flow/scripts/bank_global_route.tcl $(STAGE_DEPS)
-	$(call bank_backend_stage,bank_global_route)
+$(BANK)/5_1_grt.odb: $(BANK)/4_1_cts.odb flow/scripts/global_route.tcl $(STAGE_DEPS)
+	$(call bank_backend_stage,global_route)
 
-$(BANK)/5_2_route.odb: $(BANK)/5_1_grt.odb flow/scripts/bank_route.tcl $(STAGE_DEPS)
-	$(call bank_backend_stage,bank_route)
+$(BANK)/5_2_route.odb: $(BANK)/5_1_grt.odb flow/scripts/route.tcl $(STAGE_DEPS)
+	$(call bank_backend_stage,route)
+
+# timing eco on the routed database, by resizing alone
+$(BANK)/5_3_eco.odb: $(BANK)/5_2_route.odb flow/scripts/eco.tcl $(STAGE_DEPS)
+	$(call bank_backend_stage,eco)
 
 # fill, final database, netlist and parasitics
 bank-final: $(BANK)/6_final.odb
 
-$(BANK)/6_final.odb: $(BANK)/5_2_route.odb flow/scripts/bank_finish.tcl $(STAGE_DEPS)
-	$(call bank_backend_stage,bank_finish)
+$(BANK)/6_final.odb: $(BANK)/5_3_eco.odb flow/scripts/finish.tcl $(STAGE_DEPS)
+	$(call bank_backend_stage,finish)
 
 # GDS, streamed beside the DEF so that the layer map's LEF paths resolve
 bank-gds: $(BANK)/6_final.gds

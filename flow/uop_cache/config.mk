@@ -36,7 +36,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 1000
 # bank views from the placed partition, without the unbuilt clock tree's arcs
 export ADDITIONAL_LEFS = $(BANK_DIR)/uop_bank.lef
 export ADDITIONAL_LIBS = $(BANK_DIR)/uop_bank_slow.lib
-export GDS_ALLOW_EMPTY = fake.* uop_bank
+export GDS_ALLOW_EMPTY = fake.*
 
 # timing corners
 export CORNERS = slow fast
@@ -58,3 +58,10 @@ export SETUP_SLACK_MARGIN = 20
 # routing, M1 to M7 at the top, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree and routing: repair is bounded while the loop and the check stage miss by more than resizing can mend
+export HOLD_SLACK_MARGIN = 10
+export REPAIR_TNS_PCT = 20
+export REPAIR_PASSES = 2
+export GRT_CRITICAL_NETS_PCT = 10
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/bank/6_final.gds

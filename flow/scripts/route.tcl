@@ -8,7 +8,7 @@ file mkdir $reports
 # the platform's technology LEF states no antenna rules, so there is nothing for repair_antennas to mend
 check_antennas -report_file $reports/route_antennas_before.rpt
 
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -output_maze $reports/route_maze.log \

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-load_stage $::env(BUILD_DIR)/5_2_route.odb
+load_stage $::env(BUILD_DIR)/5_3_eco.odb
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -69,4 +69,4 @@ puts [format "final: %d cells, %.1f um2" $cells $area]
 
 # picture without the supply straps, which would hide the cells
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(BUILD_DIR)/bank_routed.png
+  $::env(BUILD_DIR)/$::env(DESIGN_NAME)_routed.png

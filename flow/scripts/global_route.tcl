@@ -6,11 +6,13 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 # layers
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+# the worst nets go first and onto the layers of least resistance, which the long loop wires need
+global_route -congestion_iterations 50 -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT) -resistance_aware \
+  -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # the port budgets take their reference register from the routed tree
@@ -24,7 +26,7 @@ report_worst_slack -min -digits 1
 
 # repair on routed wires
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 4 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement

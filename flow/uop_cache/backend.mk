@@ -1,0 +1,40 @@
+CACHE_BACKEND_ORFS = $(CACHE_ORFS) NUM_CORES=8 BANK_DIR=$(CURDIR)/$(BANK_VIEWS)
+cache_backend_stage = $(CACHE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
+
+.PHONY: cache-cts cache-route cache-final cache-gds cache-signoff
+
+# clock tree
+cache-cts: $(CACHE)/4_1_cts.odb
+
+$(CACHE)/4_1_cts.odb: $(CACHE)/3_4_place.odb flow/scripts/cache_cts.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_backend_stage,cache_cts)
+
+# routing
+cache-route: $(CACHE)/5_2_route.odb
+
+$(CACHE)/5_1_grt.odb: $(CACHE)/4_1_cts.odb flow/scripts/global_route.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_backend_stage,global_route)
+
+$(CACHE)/5_2_route.odb: $(CACHE)/5_1_grt.odb flow/scripts/route.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_backend_stage,route)
+
+# fill, final database, netlist and parasitics
+cache-final: $(CACHE)/6_final.odb
+
+# timing eco on the routed database, by resizing alone
+$(CACHE)/5_3_eco.odb: $(CACHE)/5_2_route.odb flow/scripts/eco.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_backend_stage,eco)
+
+$(CACHE)/6_final.odb: $(CACHE)/5_3_eco.odb flow/scripts/finish.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_backend_stage,finish)
+
+# GDS with the routed bank's GDS merged in, streamed beside the DEF so that the layer map's LEF paths resolve
+cache-gds: $(CACHE)/6_final.gds
+
+$(CACHE)/6_final.gds: $(CACHE)/6_final.odb $(BANK)/6_final.gds
+	$(CACHE_BACKEND_ORFS) RESULTS_DIR=$(CURDIR)/$(CACHE) do-klayout_tech do-klayout do-gds-merged
+	mv $(CACHE)/6_1_merged.gds $@
+
+# whole sign-off of the top
+cache-signoff: $(CACHE)/6_final.odb $(CACHE)/6_final.gds
+	signoff run signoff/uop_cache.toml -j $(NUM_CORES) --out build/signoff/cache_full
