@@ -95,6 +95,7 @@ module uop_cache
   logic [BANKS-1:0]                  rsp_way;
   logic [BANKS-1:0]                  rsp_fill_match;
   logic [BANKS-1:0][META_W-1:0]      rsp_meta;
+  logic [BANKS-1:0][KEY_W-1:0]       rsp_key;
   logic [BANKS-1:0][LINE_W-1:0]      rsp_uops;
   logic [BANKS-1:0][PTR_GROUP_W-1:0] rsp_ptrs;
   logic [BANKS-1:0][RSP_W-1:0]       bank_rsp;
@@ -273,6 +274,7 @@ module uop_cache
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       rsp_ptrs[b] = rsp_meta[b][META_PTR1_LSB + PTR_W - 1:META_PTR_VALID];
+      rsp_key[b] = {rsp_meta[b][META_TAG_LSB +: TAG_W], rsp_meta[b][META_OFFSET_LSB +: OFFSET_W]};
       bank_rsp[b] = {rsp_hit[b], rsp_way[b], rsp_fill_match[b], rsp_meta[b], rsp_uops[b]};
     end
   end
@@ -694,6 +696,8 @@ module uop_cache
     .rd_bank          (rd_bank),
     .rd_set           (rd_set),
     .rd_own           (rd_own),
+    .bank_hit         (rsp_hit),
+    .bank_key         (rsp_key),
     .ck_select        (ck_select),
     .window_rsp       (response_chain[4]),
     .head             (head),

@@ -16,7 +16,9 @@ module uop_check
   input  logic [1:0][SET_W-1:0]            rd_set,
   input  logic [1:0]                       rd_own,
 
-  // responses through the crossbar
+  // responses at the banks and through the crossbar
+  input  logic [BANKS-1:0]                 bank_hit,
+  input  logic [BANKS-1:0][KEY_W-1:0]      bank_key,
   output logic [1:0][BANKS-1:0]            ck_select,
   input  logic [1:0][RSP_W-1:0]            window_rsp,
 
@@ -101,13 +103,18 @@ module uop_check
   window_t                arrived [2];
   window_t                candidate0;
   window_t                candidate1;
-  logic                   failing_own;
-  logic                   failing_fill;
-  logic [BANK_W-1:0]      failing_bank;
-  logic [SET_W-1:0]       failing_set;
   history_t               history [2];
   logic [1:0]             history_fill;
 
+  logic [KEY_W-1:0]       target0_key;
+  logic [KEY_W-1:0]       target1_key;
+  logic [BANKS-1:0]       bank_match0;
+  logic [BANKS-1:0]       bank_match1;
+  logic                   arrived0_match0;
+  logic                   arrived0_match1;
+  logic                   arrived1_match1;
+  logic                   hold_match0;
+  logic                   hold_match1;
   logic                   match0;
   logic                   match1;
   logic                   check0;
@@ -116,8 +123,9 @@ module uop_check
   logic                   deliver1;
   logic                   fail0;
   logic                   fail1;
+  logic                   missing0;
+  logic                   missing1;
   logic [ADDR_W-1:0]      failing_target;
-  logic                   written_now;
   logic                   enter_miss;
   logic                   miss_end;
   logic                   request_owed;
@@ -202,21 +210,48 @@ module uop_check
       arrived[w].fill = ck_fill[w] | window_rsp[w][RSP_W-3] | fill_into(ck_bank[w], ck_set[w]);
       arrived[w].meta = window_rsp[w][LINE_W +: META_W];
       arrived[w].uops = window_rsp[w][LINE_W-1:0];
-      hold_now[w] = hold[w];
-      hold_now[w].fill = hold[w].fill | fill_into(hold[w].bank, hold[w].set);
+    end
+  end
+
+  // the older entry sits in slot 1 after a delivery in position 0
+  always_comb begin
+    hold_now[0] = window_valid[0] ? hold[1] : hold[0];
+    hold_now[0].valid = hold[0].valid;
+    hold_now[1] = hold[1];
+    for (int w = 0; w < 2; w++) begin
+      hold_now[w].fill = hold_now[w].fill | fill_into(hold_now[w].bank, hold_now[w].set);
     end
   end
 
   assign candidate0 = hold[0].valid ? hold_now[0] : arrived[0];
   assign candidate1 = hold[1].valid ? hold_now[1] : hold[0].valid ? arrived[0] : arrived[1];
 
+  // compare at the banks, ahead of the crossbar
+  assign target0_key = {target0[ADDR_W-1 -: TAG_W], target0[OFFSET_W-1:0]};
+  assign target1_key = {target1[ADDR_W-1 -: TAG_W], target1[OFFSET_W-1:0]};
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_match0[b] = bank_hit[b] && bank_key[b] == target0_key;
+      bank_match1[b] = bank_hit[b] && bank_key[b] == target1_key;
+    end
+  end
+
+  assign arrived0_match0 = |(ck_select[0] & bank_match0) && {ck_set[0], ck_bank[0]} == target0[OFFSET_W +: BANK_W + SET_W];
+  assign arrived0_match1 = |(ck_select[0] & bank_match1) && {ck_set[0], ck_bank[0]} == target1[OFFSET_W +: BANK_W + SET_W];
+  assign arrived1_match1 = |(ck_select[1] & bank_match1) && {ck_set[1], ck_bank[1]} == target1[OFFSET_W +: BANK_W + SET_W];
+
+  // compare in the hold
+  assign hold_match0 = window_matches(hold_now[0].hit, hold_now[0].bank, hold_now[0].set,
+                                      {hold_now[0].meta[META_TAG_LSB +: TAG_W], hold_now[0].meta[META_OFFSET_LSB +: OFFSET_W]},
+                                      target0);
+  assign hold_match1 = window_matches(hold_now[1].hit, hold_now[1].bank, hold_now[1].set,
+                                      {hold_now[1].meta[META_TAG_LSB +: TAG_W], hold_now[1].meta[META_OFFSET_LSB +: OFFSET_W]},
+                                      target1);
+
   // check in position order, at most two
-  assign match0 = window_matches(candidate0.hit, candidate0.bank, candidate0.set,
-                                 {candidate0.meta[META_TAG_LSB +: TAG_W], candidate0.meta[META_OFFSET_LSB +: OFFSET_W]},
-                                 target0);
-  assign match1 = window_matches(candidate1.hit, candidate1.bank, candidate1.set,
-                                 {candidate1.meta[META_TAG_LSB +: TAG_W], candidate1.meta[META_OFFSET_LSB +: OFFSET_W]},
-                                 target1);
+  assign match0 = hold[0].valid ? hold_match0 : arrived0_match0;
+  assign match1 = hold[1].valid ? hold_match1 : hold[0].valid ? arrived0_match1 : arrived1_match1;
   assign check0 = candidate0.valid & present0 & !redirect_first;
   assign deliver0 = check0 & match0;
   assign fail0 = check0 & !match0;
@@ -229,13 +264,10 @@ module uop_check
   assign squash_pos = head + POS_W'(fail1);
 
   // a failed address-driven lookup of its own target is a miss
-  assign failing_own = fail0 ? candidate0.own : candidate1.own;
-  assign failing_fill = fail0 ? candidate0.fill : candidate1.fill;
-  assign failing_bank = fail0 ? candidate0.bank : candidate1.bank;
-  assign failing_set = fail0 ? candidate0.set : candidate1.set;
+  assign missing0 = candidate0.own & !candidate0.fill & !written_into(candidate0.bank, candidate0.set);
+  assign missing1 = candidate1.own & !candidate1.fill & !written_into(candidate1.bank, candidate1.set);
   assign failing_target = fail0 ? target0 : target1;
-  assign written_now = written_into(failing_bank, failing_set);
-  assign enter_miss = squash & failing_own & !failing_fill & !written_now;
+  assign enter_miss = (fail0 & missing0) | (fail1 & missing1);
   assign miss_end = written_into(target0[OFFSET_W +: BANK_W], target0[OFFSET_W + BANK_W +: SET_W]);
 
   always_ff @(posedge clk) begin
@@ -278,17 +310,17 @@ module uop_check
   end
 
   // hold and window registers
+  // the hold's data loads on every enabled edge, so that only its two valid
+  // bits wait for the compare
   always_ff @(posedge gated_clk) begin
+    hold[0] <= candidate0;
+    hold[1] <= candidate1;
     if (!rst_n || redirect_first || squash) begin
       hold[0].valid <= 1'b0;
       hold[1].valid <= 1'b0;
     end else if (deliver0) begin
-      hold[0] <= candidate1;
       hold[0].valid <= candidate1.valid & !deliver1;
       hold[1].valid <= 1'b0;
-    end else begin
-      hold[0] <= candidate0;
-      hold[1] <= candidate1;
     end
   end
 
