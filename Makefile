@@ -219,3 +219,29 @@ ir-combined-fault:
 
 # the project's own checks beside sign-off
 include scripts/four_state.mk
+
+# flat timing of both routed levels, each bank copy with its own parasitics, in every mode at SS and FF
+.PHONY: flat-timing flat-timing-fault
+FLAT_ROUTED = $(CACHE)/reports/flat
+flat-timing: $(CACHE)/6_final.odb $(BANK)/6_final.odb
+	mkdir -p $(FLAT_ROUTED)
+	for mode in func shift bist; do \
+	  for corner in slow fast; do \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PROPAGATED=1 FLAT_REPORTS=$(FLAT_ROUTED) FLOW_HOME=$(FLOW_HOME) \
+	    FLAT_TOP_NETLIST=$(CACHE)/6_final.v FLAT_TOP_SPEF=$(CACHE)/6_final.spef \
+	    FLAT_BANK_NETLIST=$(BANK)/6_final.v FLAT_BANK_SPEF=$(BANK)/6_final.spef \
+	    FLAT_SDC=constraints/uop_cache_$$mode.sdc \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_ROUTED)/$${mode}_$$corner.rpt || exit 1; \
+	  done; \
+	done
+	grep -h -A12 "^pointer loop" $(FLAT_ROUTED)/func_slow.rpt
+
+# parasitics that cannot be read must stop the flat timing
+flat-timing-fault:
+	mkdir -p $(FLAT_ROUTED)
+	if FLAT_CORNER=slow FLAT_MODE=func FLAT_PROPAGATED=1 FLAT_REPORTS=$(FLAT_ROUTED) FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_TOP_NETLIST=$(BANK)/1_synth.v FLAT_TOP_SPEF=$(FLAT_ROUTED)/missing.spef \
+	  FLAT_BANK_NETLIST=$(BANK)/1_synth.v FLAT_BANK_SPEF=$(FLAT_ROUTED)/missing.spef \
+	  FLAT_SDC=constraints/uop_cache_func.sdc sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_ROUTED)/fault.rpt 2>&1; then \
+	  echo "flat timing passed without parasitics"; exit 1; fi
+	grep -q "cannot read FLAT_TOP_SPEF" $(FLAT_ROUTED)/fault.rpt

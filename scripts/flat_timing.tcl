@@ -87,13 +87,17 @@ if {[catch {
   report_parasitic_annotation
 
   read_sdc $sdc
+  # routed netlists carry their clock trees, placed ones are timed with ideal clocks
+  if {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+  }
   # the macros have one typical view, so they take the wider derate of the bank's own constraints
   set macros [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
   set_timing_derate -early -cell_delay 0.90 $macros
   set_timing_derate -late -cell_delay 1.10 $macros
 
   # overall
-  puts "corner $corner"
+  puts "corner $corner, constraints $sdc"
   report_worst_slack -max -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
@@ -104,7 +108,8 @@ if {[catch {
   require $worst_hold "worst hold"
   puts $worst_hold
 
-  if {$corner ne "slow"} {
+  # the loop is reported in the functional mode at the slow corner
+  if {$corner ne "slow" || ([info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne "func")} {
     exit 0
   }
 

@@ -103,10 +103,11 @@ dict for {key iterms} $groups {
   puts "cts: [lmap pin $pins {get_full_name $pin}] clocked from [$trunk getName]"
 }
 
-# the registered set, way and valid group that select the pointers and the valid bit for the nl_* outputs are
-# clocked from the metadata read clock's tap, ahead of the leaves. on the mean tap nl_valid missed by 32 ps
-# after routing, while their D inputs, which come straight from the lk_* pins, had over 140 ps to spare
-set loop_registers [get_cells {read_set_q* read_way_q* valid_group_q*}]
+# the registered set and way that select the pointers and the valid bit for the nl_* outputs are clocked from
+# the metadata read clock's tap, ahead of the leaves. on the mean tap nl_valid missed by 32 ps after routing.
+# the valid group registers stay on the leaves, since their D inputs pass a group mux after the lk_* pins
+# and missed by 49 ps on this tap
+set loop_registers [get_cells {read_set_q* read_way_q*}]
 set clock_pins [get_pins -of_objects $loop_registers -filter "lib_pin_name == CLK"]
 set x 0.0
 set y 0.0
