@@ -103,25 +103,32 @@ dict for {key iterms} $groups {
   puts "cts: [lmap pin $pins {get_full_name $pin}] clocked from [$trunk getName]"
 }
 
-# the registered set and way that select the pointers and the valid bit for the nl_* outputs are clocked from
-# the metadata read clock's tap, ahead of the leaves. on the mean tap nl_valid missed by 32 ps after routing.
-# the valid group registers stay on the leaves, since their D inputs pass a group mux after the lk_* pins
-# and missed by 49 ps on this tap
-set loop_registers [get_cells {read_set_q* read_way_q*}]
-set clock_pins [get_pins -of_objects $loop_registers -filter "lib_pin_name == CLK"]
-set x 0.0
-set y 0.0
-foreach pin $clock_pins {
-  set iterm [sta::sta_to_db_pin $pin]
-  $iterm disconnect
-  $iterm connect $early
-  lassign [[$iterm getInst] getLocation] inst_x inst_y
-  set x [expr {$x + double($inst_x) / $dbu / [llength $clock_pins]}]
-  set y [expr {$y + double($inst_y) / $dbu / [llength $clock_pins]}]
+# registers moved off the leaves onto a tap of their own, through one buffer at their centre
+proc clock_from {cells trunk name} {
+  global dbu
+  set clock_pins [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
+  set x 0.0
+  set y 0.0
+  foreach pin $clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $trunk
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + double($inst_x) / $dbu / [llength $clock_pins]}]
+    set y [expr {$y + double($inst_y) / $dbu / [llength $clock_pins]}]
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$trunk getName]] -load_pins $clock_pins \
+    -location [list $x $y] -buffer_name clkbuf_$name -net_name clknet_$name
+  puts "cts: [llength $clock_pins] $name registers clocked from [$trunk getName]"
 }
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$early getName]] -load_pins $clock_pins \
-  -location [list $x $y] -buffer_name clkbuf_loop -net_name clknet_loop
-puts "cts: [llength $clock_pins] loop registers clocked from [$early getName]"
+
+# the registered set and way that select the pointers and the valid bit for the nl_* outputs are clocked from
+# the metadata read clock's tap, ahead of the leaves. on the mean tap nl_valid missed by 32 ps after routing
+clock_from [get_cells {read_set_q* read_way_q*}] $early loop
+
+# the valid group registers, whose D inputs pass a group mux after the lk_* pins, go on the mean tap. on the
+# leaves nl_valid missed by 15 ps from them, and on the metadata read tap their D inputs missed by 49 ps
+clock_from [get_cells valid_group_q*] $mean valid_group
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

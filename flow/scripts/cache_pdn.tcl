@@ -26,8 +26,8 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # fill pins move onto M7 tracks in the gaps between the M7 straps over the middle banks, so each drops straight
-# to the spine. a pin beside a strap left its column with no routing capacity over the bank, where no
-# horizontal layer is free to step aside, and the first global route overflowed by 64,533
+# to the spine. the global route tiles beside a strap have no M7 capacity, and over a bank no horizontal layer
+# is free to step aside
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set middle_west [expr {double([[[$block findInst u_bank1] getBBox] xMin]) / $dbu + 2.0}]

@@ -1,4 +1,4 @@
-BANK_BACKEND_ORFS = $(BANK_ORFS) HOLD_SLACK_MARGIN=6 REPAIR_TNS_PCT=100 REPAIR_PASSES=4 GRT_CRITICAL_NETS_PCT=10
+BANK_BACKEND_ORFS = $(BANK_ORFS) HOLD_SLACK_MARGIN=10 REPAIR_TNS_PCT=100 REPAIR_PASSES=4 GRT_CRITICAL_NETS_PCT=10
 bank_backend_stage = $(BANK_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 .PHONY: bank-cts bank-route bank-final bank-gds bank-views-routed bank-signoff
@@ -19,8 +19,11 @@ $(BANK)/5_2_route.odb: $(BANK)/5_1_grt.odb flow/scripts/route.tcl $(STAGE_DEPS)
 	$(call bank_backend_stage,route)
 
 # timing eco on the routed database, by resizing alone
-$(BANK)/5_3_eco.odb: $(BANK)/5_2_route.odb flow/scripts/eco.tcl $(STAGE_DEPS)
+$(BANK)/5_3_eco_changes.tcl: $(BANK)/5_2_route.odb flow/scripts/eco.tcl $(STAGE_DEPS)
 	$(call bank_backend_stage,eco)
+
+$(BANK)/5_3_eco.odb: $(BANK)/5_3_eco_changes.tcl flow/scripts/eco_apply.tcl
+	$(call bank_backend_stage,eco_apply)
 
 # fill, final database, netlist and parasitics
 bank-final: $(BANK)/6_final.odb

@@ -22,8 +22,11 @@ $(CACHE)/5_2_route.odb: $(CACHE)/5_1_grt.odb flow/scripts/route.tcl $(CACHE_STAG
 cache-final: $(CACHE)/6_final.odb
 
 # timing eco on the routed database, by resizing alone
-$(CACHE)/5_3_eco.odb: $(CACHE)/5_2_route.odb flow/scripts/eco.tcl $(CACHE_STAGE_DEPS)
+$(CACHE)/5_3_eco_changes.tcl: $(CACHE)/5_2_route.odb flow/scripts/eco.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_backend_stage,eco)
+
+$(CACHE)/5_3_eco.odb: $(CACHE)/5_3_eco_changes.tcl flow/scripts/eco_apply.tcl
+	$(call cache_backend_stage,eco_apply)
 
 $(CACHE)/6_final.odb: $(CACHE)/5_3_eco.odb flow/scripts/finish.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_backend_stage,finish)

@@ -1,0 +1,52 @@
+Top routing and back end
+========================
+
+Fill pins and the north row
+---------------------------
+
+The trial global route of T4 overflowed by 64,533, nearly all of it on M3
+and M5 over the north row. T5 repeated T4 on the RTL of b23ea92 and gave
+the same figures to the last digit (-226.8 ps, 46,485 cells, 64,533
+overflow). Its congestion report named the nets::
+
+    violation type: Vertical congestion
+        srcs: net:fl_uops\[2\]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (202.3500, 212.0400) - (202.9200, 212.6100) on Layer -
+
+Each overflowing net is a fill input that runs from its pin at the north
+edge, or from the input buffer beside it, straight down across a north bank
+to the spine. Over a bank only M7 is open, and its capacity is zero in the
+global-route tiles that touch one of the top's M7 straps (0.544 um wide,
+VDD and VSS in turn every 2.7 um). Since no horizontal layer is open over
+the bank either, a net whose pin lies in such a column cannot step aside,
+and the router spreads the excess onto the blocked M3 and M5. About one fill
+pin in three stood in such a column.
+
+The pins are now placed after the power grid, on every second M7 track in
+the middle of each gap between two straps, at least 0.4 um from either
+strap (``flow/scripts/cache_pdn.tcl``). The 614 fill pins take 614 of the
+1,331 tracks so found over the two middle banks.
+
+That change is not what removed the overflow. The trial routes of T4 and T5
+were run with 5 congestion iterations. With 20, T5's placement routed
+without overflow both with the pins moved and with the pins where they
+were, and T6 (pins moved, 5 iterations) overflowed by 63,618 again. The
+overflow was the router stopping early, and the commit that moved the pins
+(d377dbb) states the cause wrongly. The pins stay in the gaps, since a pin
+in a column of no capacity has no way out over the bank.
+
+========== ============ =============== ============== ============
+layer      T5, 5 iter.  T5, 20 iter.    T5 pins moved, T6, 5 iter.
+                                        20 iter.
+========== ============ =============== ============== ============
+M2         12           0               0              24
+M3         53,541       0               0              55,315
+M4         6            0               0              2
+M5         10,600       0               0              8,277
+M6         0            0               0              0
+M7         374          0               0              0
+total      64,533       0               0              63,618
+========== ============ =============== ============== ============
+
+The flow's global route stage runs 50 congestion iterations.
