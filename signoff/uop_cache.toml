@@ -1,4 +1,4 @@
-include = "signoff/uop_cache.limits.toml"
+include = ["signoff/uop_cache.limits.toml", "signoff/uop_cache_bumps.toml"]
 design = "design.json"
 
 [files]

@@ -39,5 +39,5 @@ $(CACHE)/6_final.gds: $(CACHE)/6_final.odb $(BANK)/6_final.gds
 	mv $(CACHE)/6_1_merged.gds $@
 
 # whole sign-off of the top
-cache-signoff: $(CACHE)/6_final.odb $(CACHE)/6_final.gds
+cache-signoff: $(CACHE)/6_final.odb $(CACHE)/6_final.gds signoff/uop_cache_bumps.toml
 	signoff run signoff/uop_cache.toml -j $(NUM_CORES) --out build/signoff/cache_full
