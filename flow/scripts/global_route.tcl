@@ -10,9 +10,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
 pin_access
-# the worst nets go first and onto the layers of least resistance, which the long loop wires need
-global_route -congestion_iterations 50 -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT) -resistance_aware \
-  -congestion_report_file $reports/grt_congestion.rpt -verbose
+# in the bank the worst nets go first and onto the layers of least resistance. at the top this slowed each
+# congestion iteration to over a minute, so it routes without
+set critical {}
+if {$::env(GRT_CRITICAL_NETS_PCT) > 0} {
+  set critical [list -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PCT) -resistance_aware]
+}
+global_route -congestion_iterations 50 {*}$critical -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # the port budgets take their reference register from the routed tree
