@@ -401,3 +401,115 @@ synthesised netlists                    stopped PASS
 The synthesised netlists take about 75 seconds for both runs. The final
 netlists had not been built when these runs were made, so the check has not
 run on them.
+
+Scan shift simulation
+---------------------
+
+Every scan chain is shifted through in a gate-level simulation, at each level
+of the hierarchy. The bank is simulated alone from its netlist, with its two
+chains from ``scan_in[1:0]`` to ``scan_out[1:0]``. The top is simulated from
+its netlist with eight instances of the bank's netlist. Each of its 16 core
+clock chains runs through one chain of one bank and then through a share of
+the top's own ``clk`` flops, and chain 16 holds the flops of ``hclk``. The
+cells use the platform's models
+(``$FLOW_HOME/platforms/asap7/verilog/stdcell``) and the macros the models in
+``sim/``.
+
+The length and polarity that each chain must show are taken from the
+netlist's structure. ``scripts/scan_trace.py`` follows each ``scan_in``
+through buffers, inverters, the SI and QN pins of the scan flops and the
+bank's scan ports until it reaches a ``scan_out``. Every scan flop is an
+SDFH cell, which has only a QN output, so a chain without inverters delivers
+its pattern inverted when it holds an odd number of flops. The trace fails
+when a chain breaks, forks, loops back, ends at another ``scan_out`` or holds
+flops clocked from more than one clock port, and when a scan flop lies on no
+chain. The clock port of a flop is found back through buffers, inverters and
+clock gates.
+
+The testbench ``scan_shift_tb`` (``tb/scan_shift_tb.sv``) holds ``scan_en``
+and ``test_mode`` at 1 and drives ``clk``, ``hclk`` and ``tck`` from one
+10 ns clock, with ``rst_n``, ``hresetn`` and ``trst_n`` asserted. It shifts a
+pseudo-random pattern, one bit for each chain in every cycle, for twice the
+longest chain plus 100 cycles, and samples ``scan_out`` before each rising
+edge. A chain of length L passes when its output from cycle L on equals the
+pattern of L cycles earlier, with the traced polarity, and is never unknown.
+Otherwise the testbench reports the length and polarity at which the output
+matches over at least 64 cycles, or that it matches at none. At the top, the
+longest of the 16 core clock chains may exceed the shortest by at most 10 %.
+
+The platform's flop models have no delay from clock to output. In Verilator
+a value then passes more than one flop on a rising edge, and the placed
+bank's chains matched at 1,089 and 1,118 flops instead of 2,136 and 2,137.
+Icarus Verilog shifts the bank's netlists correctly without a delay, but it
+races in the same way in a small case in which one flop's clock passes 20
+more buffers than its neighbour's. The runner therefore writes copies of the
+models into its output folder with 10 ps from clock to output on the
+sequential cells. It also renames copies for the LVT and SLVT cells, since
+the platform ships RVT models only. The clock paths keep zero delay, so every
+flop sees its edge at the same time.
+
+=========================== ======================================================
+target                      what it runs
+=========================== ======================================================
+``make scan-shift-bank``    the bank, from ``SCAN_BANK_NETLIST``
+                            (``build/bank/6_final.v``)
+``make scan-shift``         the top, from ``SCAN_TOP_NETLIST``
+                            (``build/cache/6_final.v``) and ``SCAN_BANK_NETLIST``
+``make scan-shift-fault``   the bank with each of the two faults below, and passes
+                            only when each fails for its reason
+=========================== ======================================================
+
+A database (``.odb``) may be named in place of a netlist, and the runner then
+writes its netlist without taps, end caps, fill and decaps.
+``scripts/scan_shift.sh`` writes to ``build/scan_shift`` (``SCAN_SHIFT_OUT``)
+and simulates with Icarus Verilog, or with Verilator when
+``SCAN_SHIFT_SIM=verilator``. It fails on a missing netlist, model or tool, a
+compile error, a trace without chains and a simulation without a verdict.
+The faults are described in ``tests/cases/`` by a bank chain, a position
+from its ``scan_in`` and a pin. The runner applies them to a copy of the
+bank's netlist when ``SCAN_SHIFT_FAULT=1``, with the case in
+``SCAN_SHIFT_FAULT_CASE``.
+
+========================== ============================================================
+fault                      expected failure
+========================== ============================================================
+``scan_shift_cut_si.txt``  SI of flop 700 of bank chain 1 left open. The trace breaks
+                           after flop 699, and the simulation sees ``scan_out[1]``
+                           unknown.
+``scan_shift_se_low.txt``  SE of the same flop tied low. The trace passes, and the
+                           simulation finds that the output matches at no length.
+========================== ============================================================
+
+The runs below used the bank's routed netlist, the bank's placed database and
+the top's placed netlist (``3_4_place.v``). The top's routed netlist had not
+been built, so ``make scan-shift`` has not run on its default inputs.
+
+=============================== ========= ============================================ ========
+netlists                        simulator result                                       time
+=============================== ========= ============================================ ========
+bank, routed                    Icarus    PASS, chain 0 of 2,136 flops with its output 3.8 min
+                                          true, chain 1 of 2,137 flops inverted
+bank, placed (``.odb``)         Icarus    PASS, the same chains                        3.1 min
+bank, routed                    Verilator PASS, the same chains                        5.3 min
+bank, routed, SI open           Icarus    FAIL in the trace and the simulation, as     3.0 min
+                                          expected
+bank, routed, SE tied low       Icarus    FAIL in the simulation alone, as expected    3.0 min
+top, placed, with the routed    Icarus    PASS, chains 0 to 15 of 2,369 and 2,371      56 min
+bank                                      flops (233 and 234 of the top's own),
+                                          chain 16 of 53 flops, every output
+                                          inverted, balance 1.001
+=============================== ========= ============================================ ========
+
+Verilator was tried on the top only with a netlist
+that the project's scan scripts had stitched without placement. It compiled
+for 34 minutes on three jobs, with about 10 GB in one compiler process, and
+shifted in 7 minutes, where Icarus Verilog took 58 minutes on one thread.
+Icarus Verilog is the default because it needs one thread and little memory
+and shows unknown values.
+
+The cells have no delay in the simulation beyond the 10 ps above, so hold on
+the scan paths is left to static timing in the ``shift`` mode. Capture is not simulated, the test
+access port's flops are out of the chains, and the one clock of the
+testbench cannot show a chain that crosses clock domains, which only the
+trace finds. Verilator has no unknown values, so a run with it finds an open
+scan input only as a mismatch.
