@@ -175,8 +175,8 @@ model:
 # continuous integration: function, the bank's flow through placement, early sign-off of both levels and the floorplan check
 SIGNOFF_CORES = 8
 
-.PHONY: ci ci-function ci-early ci-floorplan
-ci: ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function ci-early ci-floorplan ci-checks
+ci: ci-function ci-flow ci-early ci-floorplan ci-checks
 
 ci-function:
 	signoff run signoff/uop_cache.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_cache
@@ -246,3 +246,6 @@ flat-timing-fault:
 	  FLAT_SDC=constraints/uop_cache_func.sdc sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_ROUTED)/fault.rpt 2>&1; then \
 	  echo "flat timing passed without parasitics"; exit 1; fi
 	grep -q "cannot read FLAT_TOP_SPEF" $(FLAT_ROUTED)/fault.rpt
+
+# the project's own checks that need no layout, each also seen to fail on a bad input
+ci-checks: four-state four-state-fault ir-combined-fault
