@@ -28,9 +28,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# repair on routed wires
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES) -verbose
+# repair on routed wires. at the top repair_design alone had run 13 minutes over the 53,000 nets without
+# a first progress line, so the top keeps the repair of its clock tree stage and repairs hold alone here
+if {$::env(GRT_SETUP_REPAIR)} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT) -max_passes $::env(REPAIR_PASSES) -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement

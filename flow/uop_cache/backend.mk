@@ -1,4 +1,4 @@
-CACHE_BACKEND_ORFS = $(CACHE_ORFS) NUM_CORES=8 BANK_DIR=$(CURDIR)/$(BANK_VIEWS) GRT_CRITICAL_NETS_PCT=0
+CACHE_BACKEND_ORFS = $(CACHE_ORFS) NUM_CORES=8 BANK_DIR=$(CURDIR)/$(BANK_VIEWS) GRT_CRITICAL_NETS_PCT=0 GRT_SETUP_REPAIR=0
 cache_backend_stage = $(CACHE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 .PHONY: cache-cts cache-route cache-final cache-gds cache-signoff
