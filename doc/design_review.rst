@@ -81,7 +81,8 @@ second review of the corrected plan. R20 was found by the protocol models
      - serious
      - The valid bits are flops in the bank, cleared by reset and
        invalidation, and they qualify hit, pointer use and parity.
-     - testbench run resets
+     - testbench run resets, and the four-state simulation, whose first
+       lookup after reset reads unwritten macros
    * - R8
      - With ``tck`` held low a synchronous ``trst_n`` never acted, so the
        test access port and its BIST request were unknown after a functional
@@ -89,7 +90,8 @@ second review of the corrected plan. R20 was found by the protocol models
      - serious
      - The port's flops are out of scan and reset asynchronously by
        ``trst_n``.
-     - testbench runs resets and tap (tck stopped before trst_n)
+     - testbench runs resets and tap (tck stopped before trst_n), and the
+       four-state simulation with ``tck`` stopped
    * - R9
      - Recounted from the ASAP7 Liberty and the floorplan, the loop came to
        about 1,098 ps (240 + 45 + 328 of wire + about 315 of logic + 55 +

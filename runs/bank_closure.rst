@@ -31,7 +31,7 @@ registers and tap                  WNS (ps)    TNS (ps)    worst endpoint
 set and way on the mean tap        -31.9       -118.8      ``nl_valid``
 all three on the read clock's tap  -48.3 (GRT) -688.8      ``valid_group_q`` D
 set and way early, group on leaves -14.3       -23.8       ``nl_valid``
-set and way early, group on mean   see B7
+set and way early, group on mean   -4.1        -19.2      ``ren_in``, ``valid_group_q`` D
 ================================== =========== =========== ==============
 
 With the valid group registers on the metadata read clock's tap their D
@@ -73,3 +73,35 @@ but slack:
 * ir: 0.545 %, power 43.0 mW, gatesim 24 of 24, mutants and coverage passed
 
 B7 raises the hold margin of the repair from 6 to 10 ps for the fill inputs.
+
+S4 (B7, d515d46)
+----------------
+
+B7 moves the valid group registers to the mean tap and repairs hold with
+10 ps of margin, which added about 1,700 hold buffers (22,837 to 24,568
+cells). Routing gave no overflow and no router marker, and the ECO stage
+again found no resize. The whole sign-off run S4 ended SIGNOFF OPEN: 27
+checks passed, and slack is open on its pending row::
+
+    setup/func/SS fail -0.004727 ns (at least 0), lk_en to u_meta0.u_ram/ren_in;
+      8 of 9851 endpoints miss, by 0.02339 ns in all
+
+================ ============== ==============
+figure           S1 (B5)        S4 (B7)
+================ ============== ==============
+setup at SS      -30.0 ps       -4.7 ps
+hold at FF       +0.7 ps        +3.2 ps
+static IR drop   1.01 %         0.545 %
+power            43.0 mW        43.0 mW
+DRC, LVS         pass           pass
+routing          pass           pass
+gatesim          fail           24 of 24
+mutants          13 of 20       27 of 30, 14 of 20
+================ ============== ==============
+
+The eight misses are ``lk_en`` into the two metadata macros' read enables
+and ``lk_set`` into four valid group registers. The metadata read clock is
+tapped one delay buffer ahead of the mean for the ``nl_*`` outputs, which
+gives these inputs that much less time. A tap between the two, or a faster
+path from ``lk_en`` to the read enable, is the next change; neither has been
+run.

@@ -50,3 +50,46 @@ total      64,533       0               0              63,618
 ========== ============ =============== ============== ============
 
 The flow's global route stage runs 50 congestion iterations.
+
+T7: the top on the routed bank
+------------------------------
+
+T7 is the top built from synthesis on the views of B7, with the check
+stage's compare ahead of the crossbar (40121d2). Placed, it gave -124.2 ps
+of WNS and -4.4 ns of TNS at SS, against -226.8 ps and -322 ns for T4; the
+hold data no longer waits for the compare. Its worst paths::
+
+    u_fetch_queue.head[1] -> u_fetch_queue.ready_q               -124.2
+    u_bank3 -> u_bank3 (the pointer loop, through the views)    -103.0
+
+The first is the check's decision feeding back into the fetch-target queue:
+the queue's head selects the targets from eight entries, they are compared,
+the deliveries move the head and the ready. Registering the two head
+targets would take the 8:1 select off the path; it has not been done.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder took the banks' clock pins as macro sinks with the
+insertion delay of their views (about 315 ps at SS). After the tree and its
+repair, setup was -260.4 ps and hold met with the 10 ps margin, for 2,713
+hold buffers. The tree clocks the banks' pins at about 380 ps and the top's
+flops at up to 900 ps, so the top's registers launch about 130 ps after the
+banks' own::
+
+    820.8  clock network delay (propagated)   u_check/ck_valid[1]/CLK
+    378.2  clock network delay (propagated)   u_bank3/clk
+    -260.4 slack, u_check/ck_valid[1] -> u_issue -> u_bank3/lk_set[4]
+
+Every path from the top's registers into a bank loses that much, and every
+path out of a bank gains it. Balancing the banks' pins against the top's
+leaves, less the banks' own insertion, is the next change to the tree.
+
+Global route
+~~~~~~~~~~~~
+
+With 50 congestion iterations the top routed globally without overflow in
+17 minutes (2,144,260 um). The setup repair that followed, ``repair_design``
+on the global-route parasitics of 53,000 nets, had printed no progress line
+after 13 minutes, and the run was stopped. The top now leaves setup repair
+to its clock tree stage and repairs only hold after global routing.
