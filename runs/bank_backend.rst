@@ -4,7 +4,9 @@ Bank clock tree and routing
 The bank's back end starts from the placed database of B4 and runs the
 clock tree (``flow/scripts/bank_cts.tcl``), global routing with repair
 (``bank_global_route.tcl``), detailed routing (``bank_route.tcl``) and the
-fill, final database and extraction (``bank_finish.tcl``), with
+fill, final database and extraction (``bank_finish.tcl``; the three have
+since become ``global_route.tcl``, ``route.tcl`` and ``finish.tcl``, shared
+with the top), with
 ``NUM_CORES`` at 8. Clock wires are estimated at the M5 resistance of the
 extraction rules, and hold is repaired at both corners with 6 ps of margin.
 

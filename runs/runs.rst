@@ -23,6 +23,14 @@ T2    uop_cache 5a37872, earlier bank views   placed       -397      -306,000   
 T3    uop_cache 5a37872, earlier bank views   placed       -392      -305,000   +5.4      not run  n/a   44,840 5,984
 T4    uop_cache aed434e                       placed       -226.8    -322,273   +5.5      64,533   n/a   46,485 6,122.7
 F4    both      aed434e, B4 and T4            placed, flat -319.0    -454,316   +5.5      n/a      n/a   n/a    n/a
+B6    uop_bank  cca991c                       routed       -14.3     -23.8      -1.5      0        0     22,837 3,303.2
+B7    uop_bank  d515d46                       routed       -4.1      -19.2      +3.0      0        0     24,568 3,429.6
+T5    uop_cache b23ea92 RTL, d377dbb flow     placed       -226.8    -322,273   +5.5      64,533   n/a   46,485 6,122.7
+T6    uop_cache 40121d2, B6's first views     placed       -194.8    -48,044    +6.6      63,618   n/a   43,270 5,425.0
+T7    uop_cache d515d46, on B7                placed       -124.2    -4,432     +6.6      63,978   n/a   43,492 5,487.6
+T7    uop_cache d515d46, on B7                clock tree   -260.4    -45,145    +9.9      n/a      n/a   n/a    n/a
+T7    uop_cache d515d46, on B7                global route -498.9    n/a        -145.3    0        n/a   n/a    n/a
+F5    both      d515d46, B7 and T7            placed, flat -295.4    -121,425   +6.0      n/a      n/a   n/a    n/a
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -37,8 +45,24 @@ the minimum input delay of 0 on the lookup inputs in B5. B5's cell count
 also leaves out fill. The flow scripts of B1 to B3 are those committed in
 497b027. S1 is the whole sign-off run of the bank on B5's layout.
 
+B6 and B7 are routed from the placed bank of B4, rebuilt to the same
+figures, with the metadata macros' own grid straps, the loop registers on
+earlier clock taps and the ECO stage; their hold is that of the final
+report at FF. T5 repeats T4 on the same RTL with the flow of d377dbb. T6
+and T7 carry the check stage's compare ahead of the crossbar (40121d2). The
+overflow of T5 to T7 is that of a 5-iteration trial route; the flow's own
+global route of T7 ran 50 iterations and found none. T7's global-route row
+is before repair; its hold repair found 1,727 endpoints, was still running
+at the end of the session and was not kept. F5 is the flat timing of B7's
+and T7's placed netlists at SS, with hold at FF. S2 to S4 are whole
+sign-off runs of the bank: S2 on B6 with the ECO database that had lost the
+router's patches, S3 and S4 on B7, S4 after the pending list and the record
+were brought up to date (SIGNOFF OPEN, setup -4.7 ps).
+
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
 `Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the
 flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
-(S1).
+(S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
+(B6, B7, S2 to S4), `Top routing and back end <top_backend.rst>`_ (T5 to
+T7).

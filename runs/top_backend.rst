@@ -93,3 +93,38 @@ With 50 congestion iterations the top routed globally without overflow in
 on the global-route parasitics of 53,000 nets, had printed no progress line
 after 13 minutes, and the run was stopped. The top now leaves setup repair
 to its clock tree stage and repairs only hold after global routing.
+
+Global-route parasitics then showed 1,727 hold misses at FF, down to
+-145.3 ps, nearly all from the banks' response registers into the check
+stage's window registers, which the tree clocks later than the banks' own
+flops. The hold repair mended about ten endpoints a minute and was still
+running when the session ended, so the top has no routed database yet.
+The tree's balance between the banks and the top, above, is the cause to
+fix first.
+
+Flat loop at placement (F5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cache-flat-timing`` on B7's and T7's placed netlists, with placement
+parasitics and ideal clocks at SS:
+
+======================================= ======== ======
+stage                                   measured budget
+======================================= ======== ======
+metadata read, clock to data            239.8    240
+way mux in the launching bank           84.5     45
+wire and repeaters in the top           338.8    328
+pointer select, enable and set          241.5    135
+drive to the ``lk_`` pins               193.2    25
+fill and collar mux in the bank         223.7    60
+macro address setup                     50.0     55
+uncertainty (OCV is in the delays)      35.0     115
+slack against 1,111                     -295.4
+======================================= ======== ======
+
+The path runs from bank 3 back into bank 3. Against F4 (-255.6 ps) the
+wires are shorter (339 ps against 470) but the last driver into the bank
+takes 193 ps, since the select logic now sits farther from the bank's pins
+and drives the long net into them itself. The hierarchical view of the same
+loop at the top reads -103 ps, because the bank's view counts its
+``lk_`` inputs against the bank's own 0.80 ns budget.
