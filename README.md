@@ -13,9 +13,13 @@ AHB-Lite registers, the memory BIST sequencer and the test access port.
 
 The design is not signed off. The RTL is frozen at 40121d2. The bank is
 routed to GDS, and its whole sign-off run (S4 on B7) passes every check but
-setup, which it misses by 4.7 ps on eight paths from the lookup inputs.
-TOP_STATUS `signoff/pending` lists every known miss with its figure and
-cause.
+setup, which it misses by 4.7 ps on eight paths from the lookup inputs. The
+top is placed and its clock tree built, and its global route found no
+overflow, but it has no routed database, GDS or sign-off run yet: hold
+repair on its global-route parasitics did not finish, because the tree
+clocks the top's registers about 130 ps after the banks' own flops. The
+pointer loop misses by 295 ps in the flat timing of both placed levels.
+`signoff/pending` lists every known miss with its figure and cause.
 
 ## Targets and results
 
@@ -36,7 +40,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | SLVT cells | at most 35 % at each level | bank 11.6 % routed, top 31.1 % placed | B7, T7 |
 | partition size | about 21,000 cells | 16,301 synthesised, 24,568 routed (`FILL_DEPTH` 6) | B7, d515d46 |
 | top's own size | about 17,000 cells | 32,105 synthesised, 43,492 placed | T7, 40121d2 |
-| block size | about 185,000 instances | about 162,500 synthesised, about 240,000 with the top placed and the banks routed | B7, T7 |
+| block size | about 185,000 instances | about 162,500 synthesised, about 196,500 with the top placed and the banks routed | B7, T7 |
 | mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | signoff mutants, 40121d2 |
 | mutants, bank | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | S4, d515d46 |
 | gate-level simulation | every run on both netlists | 24 of 24 on the bank's synthesised and routed netlists | S4, d515d46 |
@@ -49,8 +53,10 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | top routing | no overflow | global route: 0 with 50 congestion iterations | T7 |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced | `make scan-shift` on T7 placed and B7 routed |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the placed top with the routed bank | `make four-state`, 40121d2 |
-POWER_ROWS
-TOP_ROWS
+| idle power | at most 15 % of full load (standard cells) | not measured on final netlists | |
+| one-window power | at most 60 % of full load (standard cells) | not measured on final netlists | |
+| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | not measured: the top has no routed grid; the bank alone 0.545 % at full load | S4 |
+| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: lock, size, design, bench, coverage, mutants and goals pass, the rest not run | S4 on B7; top at 40121d2 |
 
 ## Tools
 
