@@ -249,3 +249,46 @@ flat-timing-fault:
 
 # the project's own checks that need no layout, each also seen to fail on a bad input
 ci-checks: four-state four-state-fault ir-combined-fault
+
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics and constraints
+HANDOFF = build/handoff
+CACHE_VIEWS = $(CACHE)/views
+
+$(CACHE_VIEWS)/uop_cache_func.sdc: $(CACHE_SDC)
+	mkdir -p $(CACHE_VIEWS)
+	cp constraints/uop_cache_func.sdc $@
+	grep -v '^set_driving_cell' constraints/uop_cache_common.sdc > $(CACHE_VIEWS)/uop_cache_common.sdc
+
+$(CACHE_VIEWS)/uop_cache_%.lib: $(CACHE)/6_final.odb $(CACHE_VIEWS)/uop_cache_func.sdc flow/scripts/bank_views.tcl
+	$(CACHE_ORFS) BANK_DIR=$(CURDIR)/$(BANK_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_views.tcl \
+	  RUN_LOG_NAME_STEM=views_routed_$* VIEW_CORNER=$* VIEW_SDC=$(CURDIR)/$(CACHE_VIEWS)/uop_cache_func.sdc \
+	  VIEW_DIR=$(CURDIR)/$(CACHE_VIEWS)
+
+.PHONY: handoff
+handoff: bank-views-routed $(BANK)/6_final.gds $(CACHE)/6_final.gds \
+  $(CACHE_VIEWS)/uop_cache_slow.lib $(CACHE_VIEWS)/uop_cache_typical.lib $(CACHE_VIEWS)/uop_cache_fast.lib
+	for level in bank:uop_bank cache:uop_cache; do \
+	  dir=$${level%%:*}; name=$${level##*:}; \
+	  mkdir -p $(HANDOFF)/$$name; \
+	  cp build/$$dir/6_final.gds $(HANDOFF)/$$name/$$name.gds; \
+	  cp build/$$dir/6_final.v $(HANDOFF)/$$name/$$name.v; \
+	  cp build/$$dir/6_final.spef $(HANDOFF)/$$name/$$name.spef; \
+	  cp build/$$dir/views/$$name.lef build/$$dir/views/$${name}_*.lib $(HANDOFF)/$$name/; \
+	  cp constraints/$${name}_*.sdc $(HANDOFF)/$$name/; \
+	done
+
+# every level from a clean checkout to GDS, ECOs included, its whole sign-off run and the own checks;
+# hours long, outside CI, and its failures are the next work
+.PHONY: signoff
+signoff:
+	$(MAKE) bank-gds bank-views-routed
+	$(MAKE) bank-signoff
+	$(MAKE) cache-gds
+	$(MAKE) cache-signoff
+	$(MAKE) handoff
+	$(MAKE) flat-timing
+	$(MAKE) scan-shift-bank scan-shift
+	$(MAKE) four-state-netlist
+	$(MAKE) power-ratios
+	$(MAKE) ir-combined
+	$(MAKE) check-gating

@@ -96,6 +96,8 @@ IR checks. It takes about 20 minutes on 8 cores.
 | `make power-ratios` | standard-cell power of the idle, one-window and full-load runs on the final netlists |
 | `make ir-combined` | the static drop of the top and the bank added, from both sign-off runs |
 | `make check-gating` | the share of flops behind clock gates over both levels |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
+| `make signoff` | every level from a clean checkout to GDS with its ECO, both whole sign-off runs, the hand-off views and the own checks; not yet run end to end |
 | `make model` | the two Murphi models of the window order and the pipeline |
 | `tb/run.sh` | the twelve testbench runs in Verilator, outside signoff |
 
