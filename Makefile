@@ -220,6 +220,7 @@ ir-combined-fault:
 # the project's own checks beside sign-off
 include scripts/four_state.mk
 include scripts/scan_shift.mk
+include scripts/power_ratios.mk
 
 # flat timing of both routed levels, each bank copy with its own parasitics, in every mode at SS and FF
 .PHONY: flat-timing flat-timing-fault

@@ -251,6 +251,96 @@ every target, redirect, window, fill and miss request. The twelve runs
 simulate about 36,000 core cycles and take about one second together, after a
 build of about 80 seconds.
 
+Power ratios
+------------
+
+The idle and one-window limits of the specification, section Targets, are
+held on standard-cell power against the full-load run. The ``signoff``
+command measures the full-load run alone, so the project checks the ratios
+with ``scripts/power_ratios.sh`` (``make power-ratios``, outside CI). It
+simulates the runs workload, one_window and idle on the netlists, has OpenSTA
+report their power from the simulated activity, and counts the macro accesses
+in the simulation.
+
+The bank's netlist stands in all eight bank instances of the top's netlist.
+Verilator simulates them with the platform's models of the combinational
+cells, the models in ``sim/`` for the macros and the clock gate, and models
+with nonblocking assignments for the flops (``scripts/power_ratios_cells.v``),
+because Verilator lets one clock edge run through a chain of the platform's
+table-based flops. The testbench is not changed. A main program of its own
+(``scripts/power_ratios_trace.cpp``) writes a SAIF trace of the design over a
+window, and a module bound to each macro counts its enables. Each run is
+simulated twice from the same seed, first to find its window and then with
+the trace.
+
+==================== ==========================================================
+run                  window
+==================== ==========================================================
+workload             the measured phase that the run prints (``power_from_ns``
+                     to ``power_to_ns``), 600 cycles
+one_window           the measured phase that the run prints, 600 cycles
+idle                 the last 2,000 of the run's 3,000 idle cycles
+==================== ==========================================================
+
+OpenSTA reads both netlists, the top's SPEF and the bank's for each instance,
+the typical Liberty (TT, 0.70 V, 25 C), the functional constraints and each
+trace. Standard-cell power is the reported total without the macros' own
+internal and leakage power. The switching power of the nets that the macros
+drive stays in it. Macro power counts as an access every chip enable of a
+64x256 macro and every read or write enable of a 64x64 macro seen at a rising
+clock edge in the window, at 4.0 and 1.5 mW for an access in every cycle.
+
+The check fails on a ratio above its limit and also when it cannot read its
+inputs: a missing or empty file, a run without ``BENCH PASS``, a trace whose
+duration is not its window, a count of macro ports other than 32 of each
+kind, a zero full-load power, more than 0.5 % of the cell pins without traced
+activity, or more than 1 % of the loaded drivers without parasitics or with
+part of them. A level given without parasitics (``POWER_TOP_SPEF=none``) is
+analysed with pin capacitance alone, which the last line of the report
+states. ``make power-ratios-fault`` gives the idle run the full-load trace and
+must see the check fail on the idle ratio and on the trace's duration. The
+report, a few lines for each run and the table below, is written to
+``build/power/power_ratios.rpt``.
+
+Some steps work around the tools, as follows.
+
+* The SAIF writer counts a toggle for every bit that is high when the trace
+  opens, so a second trace of that first state is subtracted.
+* OpenSTA gives no activity to pins that it reaches only through clock-to-output
+  arcs, which leaves the macros' read data and the logic that only it feeds
+  without any. The macros' Liberty views are read without the arcs into their
+  outputs, so that these pins take their traced activity.
+* The SAIF reader takes no hierarchy divider inside a name, which the flattened
+  top gives its cells and nets, so the copies of the top's netlist and SPEF
+  write ``$`` in its place.
+
+==================== =========== ============ ============ ============ ===========
+netlists             full load   one window   ratio        idle         ratio
+                     (mW)        (mW)                      (mW)
+==================== =========== ============ ============ ============ ===========
+top synthesised      32.1 + 47.5 12.2 + 19.0  38.0 %       4.13 + 0     12.9 %
+without parasitics,
+bank routed
+top placed, bank     47.0 + 47.5 18.5 + 19.0  39.4 %       4.19 + 0     8.9 %
+routed
+==================== =========== ============ ============ ============ ===========
+
+Each power is standard cells plus macros, and the ratios are of standard
+cells. The first row was run on an earlier routing of the bank than the
+second. Both pass the limits of 60 % and 15 %. The figures are estimates. The
+macro power is the specification's figure for an access, and the SRAM views,
+which are typical-only, are not used for it. The top's parasitics come
+from placement, before its clock tree exists, so its clock nets carry pin
+capacitance alone and no clock buffers. The free part of that tree runs in
+every cycle and will raise the idle figure, against a limit of 7.0 mW at the
+placed top's full load. The simulated clock period is 1.112 ns, since the
+testbench's half period is rounded to 1 ps, which lowers every activity by
+0.1 %.
+
+The gate-level testbench takes about 15 minutes to build on four threads and
+5 GB, the six simulations about a minute, and the analysis about 5 minutes and
+3 GB.
+
 Not covered
 -----------
 

@@ -2,7 +2,7 @@ import re
 import sys
 
 REQUIRED = ("u_tap.state", "u_tap.instruction", "u_tap.bist_start", "u_bist_seq.busy")
-INSTANCE = r"^\s*\w+\s+\\((?:u_tap\.(?:state|instruction|bist_start)|u_bist_seq\.busy)\S*)\s*\((.*?)\);"
+INSTANCE = r"^\s*(\w+)\s+\\((?:u_tap\.(?:state|instruction|bist_start)|u_bist_seq\.busy)\S*)\s*\((.*?)\);"
 
 output, netlists = sys.argv[1], sys.argv[2:]
 
@@ -17,7 +17,10 @@ if top is None:
 # the port's state from trst_n on, the requests from the fourth core edge on
 tap_lines = []
 core_lines = []
-for instance, pins in re.findall(INSTANCE, top, re.S | re.M):
+for cell, instance, pins in re.findall(INSTANCE, top, re.S | re.M):
+    # buffers that the flow names after a flop's net are not judged
+    if not re.search(r"DFF|SDF|DHL|DLL", cell):
+        continue
     pin = re.search(r"\.(QN?)\(", pins)
     if not pin:
         sys.exit("no flop output on " + instance)

@@ -53,8 +53,8 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | top routing | no overflow | global route: 0 with 50 congestion iterations | T7 |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced | `make scan-shift` on T7 placed and B7 routed |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the placed top with the routed bank | `make four-state`, 40121d2 |
-| idle power | at most 15 % of full load (standard cells) | not measured on final netlists | |
-| one-window power | at most 60 % of full load (standard cells) | not measured on final netlists | |
+| idle power | at most 15 % of full load (standard cells) | 8.9 % (4.19 of 46.99 mW), an estimate: the placed top has no clock tree | `make power-ratios` on T7 placed and B7 routed |
+| one-window power | at most 60 % of full load (standard cells) | 39.4 % (18.52 mW); total with macros 37.5 mW against 94.5 mW at full load | `make power-ratios` on T7 placed and B7 routed |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | not measured: the top has no routed grid; the bank alone 0.545 % at full load | S4 |
 | sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: lock, size, design, bench, coverage, mutants and goals pass, the rest not run | S4 on B7; top at 40121d2 |
 
