@@ -801,17 +801,17 @@ clock domain. The test access port's flops stay out of the chains.
 ========= ============ ==================================== ===============
 chain     clock        path                                 flops
 ========= ============ ==================================== ===============
-0 to 15   ``clk``      top segment, then chain ``k mod 2``  about 1,860
-                       of bank ``k/2`` (rounded down)
-16        ``hclk``     AHB-Lite slave and fabric halves     a few hundred
+0 to 15   ``clk``      chain ``k mod 2`` of bank ``k/2``,   2,369 to 2,371
+                       then a top segment
+16        ``hclk``     AHB-Lite slave and fabric halves     53
 ========= ============ ==================================== ===============
 
 Chain ``k`` enters at ``scan_in[k]`` and leaves at ``scan_out[k]`` on the
-south edge. Each core chain holds about 1,560 bank flops and about 300 top
-flops, so one load takes about 1,860 shift cycles (18.6 us at 10 ns). The
-counts are estimates and are fixed at RTL freeze. The flow replaces the flops
-with scan flops and stitches the chains after placement. The clock gates are
-held open in shift through their test pin.
+south edge. At RTL freeze each core chain holds 2,136 or 2,137 bank flops and
+233 or 234 top flops, 2,369 to 2,371 in all, so one load takes about 2,371
+shift cycles (23.7 us at 10 ns), and the fabric chain holds 53 flops. The
+flow replaces the flops with scan flops and stitches the chains after
+placement. The clock gates are held open in shift through their test pin.
 
 Targets
 -------
