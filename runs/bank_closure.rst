@@ -25,14 +25,14 @@ first route of this series), launched by ``read_set_q`` from the mean tap of
 the free clock trunk. Three placements of the set, way and valid group
 registers on the tree were routed:
 
-================================== =========== =========== ==============
-registers and tap                  WNS (ps)    TNS (ps)    worst endpoint
-================================== =========== =========== ==============
-set and way on the mean tap        -31.9       -118.8      ``nl_valid``
-all three on the read clock's tap  -48.3 (GRT) -688.8      ``valid_group_q`` D
-set and way early, group on leaves -14.3       -23.8       ``nl_valid``
-set and way early, group on mean   -4.1        -19.2      ``ren_in``, ``valid_group_q`` D
-================================== =========== =========== ==============
+===================================== ============ ========== ==============================
+registers and tap                     WNS (ps)     TNS (ps)   worst endpoint
+===================================== ============ ========== ==============================
+set and way on the mean tap           -31.9        -118.8     ``nl_valid``
+all three on the read clock's tap     -48.3 (GRT)  -688.8     ``valid_group_q`` D
+set and way early, group on leaves    -14.3        -23.8      ``nl_valid``
+set and way early, group on mean      -4.1         -19.2      ``ren_in``, ``valid_group_q`` D
+===================================== ============ ========== ==============================
 
 With the valid group registers on the metadata read clock's tap their D
 inputs, which pass a group mux after the ``lk_*`` pins, missed by 49 ps at

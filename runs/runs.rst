@@ -11,7 +11,7 @@ DRC count.
 
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 run   level     source                        stage        WNS (ps)  TNS (ps)   hold (ps) overflow DRC   cells  area
-                                                                                                               (um2)
+                                                                                                                (um2)
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 B1    uop_bank  a488954, FILL_DEPTH 4         placed       -164.5    -3,364.3   -7.7      n/a      n/a   14,845 2,247.5
 B2    uop_bank  879f65c, FILL_DEPTH 4         placed       -70.3     -340.4     -6.8      n/a      n/a   15,027 2,293.0
