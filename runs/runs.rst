@@ -31,6 +31,8 @@ T7    uop_cache d515d46, on B7                placed       -124.2    -4,432     
 T7    uop_cache d515d46, on B7                clock tree   -260.4    -45,145    +9.9      n/a      n/a   n/a    n/a
 T7    uop_cache d515d46, on B7                global route -498.9    n/a        -145.3    0        n/a   n/a    n/a
 F5    both      d515d46, B7 and T7            placed, flat -295.4    -121,425   +6.0      n/a      n/a   n/a    n/a
+T8    uop_cache T7 placed, bank clocks        clock tree   -211.9    -40,897    +10.1     n/a      n/a   n/a    n/a
+T8    uop_cache T7 placed, bank clocks        global route -549.9    -477,754   -141.9    0        n/a   n/a    n/a
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and

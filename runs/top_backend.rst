@@ -128,3 +128,88 @@ takes 193 ps, since the select logic now sits farther from the bank's pins
 and drives the long net into them itself. The hierarchical view of the same
 loop at the top reads -103 ps, because the bank's view counts its
 ``lk_`` inputs against the bank's own 0.80 ns budget.
+
+T8: the banks' clocks balanced, hold on routed parasitics
+---------------------------------------------------------
+
+T8 is T7's placed top (the same 3_4_place database, on B7's views) taken
+through the clock tree, global route and detailed route with the changes
+below. Figures are from the stage logs and reports named.
+
+Clock tree
+~~~~~~~~~~
+
+``flow/scripts/cache_cts.tcl`` now delays each bank's clock pin after the
+tree is built. With the M5 wire estimate, the top's 3,736 registers of
+``clk`` had a mean latency of 805.3 ps at SS (late arrival, with the 5 %
+derate), and the banks' pins 424 to 469 ps; the banks' views give a
+shortest and a longest internal tree path of 220.2 and 318.1 ps, whose
+midpoint (269.1 ps) stands for the banks' registers. Each pin got one to
+three BUFx4 in the spine beside it, until pin plus midpoint came within
+15 ps of the top's mean:
+
+======= ============ ============ ======= ================
+bank    pin before   pin after    buffers registers about
+======= ============ ============ ======= ================
+u_bank0 469.0        542.1        1       811.2
+u_bank1 427.5        545.8        3       814.9
+u_bank2 464.1        540.0        2       809.2
+u_bank3 423.7        532.5        3       801.6
+u_bank4 445.6        528.2        2       797.3
+u_bank5 431.3        521.2        2       790.4
+u_bank6 436.6        543.8        3       812.9
+u_bank7 468.4        543.1        2       812.3
+======= ============ ============ ======= ================
+
+The same stage cuts signal wires at 150 um before the setup repair, since
+the banks' input pins carry no slew limit in their views and T7 left a
+200 um wire into ``u_bank3/lk_set[4]`` with one driver at its far end (441
+ps of slew and 146 ps of wire). That repair inserted 2,535 buffers in 1,285
+nets, but the setup repair that follows removes buffers as one of its
+moves, and it removed the one on that net again; T8's worst path still
+ends on it.
+
+After the tree and its repair (``build/cache/reports/cts_setup.rpt``,
+``cts_hold.rpt``): setup -211.9 ps (bank 7's ``nl_valid`` through the
+pointer select into ``u_bank3/lk_set[4]``, the pointer loop), TNS -40.9 ns;
+hold met with the 10 ps margin, with 1,574 hold buffers against T7's 2,713.
+A variant of the stage with ``-skip_buffer_removal`` on the setup repair and
+a second wire repair after it (a scratch run, not kept) gave -209.3 ps,
+with the loop at -192.5 ps and the worst path at ``scan_out[6]``.
+
+Global route
+~~~~~~~~~~~~
+
+``flow/scripts/cache_global_route.tcl`` is now the top's own stage. It
+routed without overflow (2,223,839 um, 53,911 nets, 19.0 minutes) and saves
+the database before the hold repair. On the router's parasitics, before
+repair: setup -549.9 ps, hold -181.7 ps at FF on 1,883 endpoints (TNS
+-61.9 ns).
+
+T7's hold repair on the router's own parasitics mended about ten endpoints
+a minute, because the resizer routes every changed net again. T8 writes
+the router's parasitics to SPEF, reads them back over a placement estimate
+(the worst hold slack read the same, -181.7 ps), and repairs: 8,880 hold
+buffers in about ten minutes, leaving hold at -141.9 ps at FF (TNS
+-0.27 ns), on ``u_check/tr_valid[2]``, whose path cannot take more delay
+without failing setup. Setup after the repair: -549.9 ps, TNS -477.8 ns.
+
+Two causes account for the worst of it, both read from the router's SPEF:
+
+- Leaf clock nets are routed on the signal layers, not on M4 to M7 as the
+  trunk is. One leaf of the check stage's gated tree,
+  ``clknet_leaf_29_u_check/gated_clk``, spans 223 um between its five pins
+  (``u_check/tr_valid[2]`` at x = 437 um and ``u_check/window_uops[923]``
+  at x = 655 um); the router gave it 9.76 kOhm and 61 fF, against the M5
+  wire of the tree's estimate, and clocks its four flops about 360 ps after
+  the top's mean at FF (783.9 ps against about 424). Those flops are the
+  worst hold endpoints, and ``window_uops[923]`` launches the worst setup
+  path, to ``scan_out[6]``. Seventeen clock nets span more than 80 um, six
+  of them in the check stage's tree.
+- Long signal nets reach the same resistance: ``place10802`` drives 62 fF
+  through 242 ps of wire (722 ps of slew) on the path from
+  ``u_issue/next_pos[0]`` into ``u_bank7/lk_key[13]`` (-475.4 ps).
+
+A second scratch run cuts every clock wire at 60 um after the tree
+(``repair_clock_nets -max_wire_length 60``) and routes again, to judge the
+first cause at global route; its figures are below once it has run.

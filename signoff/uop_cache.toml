@@ -1,5 +1,8 @@
 include = ["signoff/uop_cache.limits.toml", "signoff/uop_cache_bumps.toml"]
 design = "design.json"
+# the top is read flat with its eight banks, about four times the bank's cells and eight times its GDS, so every
+# tool's time-out is stretched
+patience = 4
 
 [files]
 synth = "build/cache/1_synth.v"

@@ -17,9 +17,75 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree builder clocks each bank's pin so that the pin plus the view's longest internal tree path meets the
+# register tree's leaves, but the top's registers sit one clock gate and its own subtree below those leaves. T7
+# clocked the top's registers at 757 ps on average at SS and the banks' registers at about 690, so every path
+# into a bank lost that difference and the banks' responses reached the check stage's registers too early.
+# Each bank's pin is delayed by a chain of buffers until the pin's latency plus the midpoint of the bank's own
+# tree (the view's shortest and longest clock tree paths) meets the top registers' mean latency at SS.
+proc bank_tree_midpoint {lib} {
+  set text [read [set file [open $lib]]]
+  close $file
+  set pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  set found [regexp -all -inline $pattern $text]
+  if {[llength $found] != 6} {
+    error "expected one min and one max clock tree path rise arc in $lib, found [expr {[llength $found] / 3}]"
+  }
+  return [expr {([lindex $found 2] + [lindex $found 5]) / 2.0}]
+}
+
+proc top_register_latency {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "uop_bank"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register of clk has a clock arrival"
+  }
+  return [list [expr {$sum / $count}] $count]
+}
+
+set bank_midpoint [bank_tree_midpoint $::env(BANK_DIR)/uop_bank_slow.lib]
+lassign [top_register_latency] top_mean top_count
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_cell BUFx4_ASAP7_75t_R
+puts [format "bank clock: top registers %d, mean latency %.1f ps at SS, bank tree midpoint %.1f ps" \
+  $top_count $top_mean $bank_midpoint]
+set banks {}
+foreach cell [get_cells -filter "ref_name == uop_bank" *] {
+  lappend banks [get_property $cell full_name]
+}
+foreach bank [lsort $banks] {
+  set pin [get_pins $bank/clk]
+  set start [get_property $pin arrival_max_rise]
+  set inst [$block findInst $bank]
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  # the chain stands in the spine, just off the bank's edge that carries the pin
+  set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] / double($dbu) + 2.0 : [$box yMin] / double($dbu) - 2.0}]
+  for {set step 0} {$step < 16} {incr step} {
+    set need [expr {$top_mean - $bank_midpoint - [get_property $pin arrival_max_rise]}]
+    if {$need < 15.0} break
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pin -location [list $x $y] \
+      -buffer_name ${bank}_clk_delay$step -net_name ${bank}_clk_delay$step
+    estimate_parasitics -placement
+  }
+  puts [format "bank clock: %s pin %.1f -> %.1f ps at SS with %d buffers, registers at about %.1f" \
+    $bank $start [get_property $pin arrival_max_rise] $step [expr {[get_property $pin arrival_max_rise] + $bank_midpoint}]]
+}
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew.rpt
 report_worst_slack -max -digits 1
@@ -30,6 +96,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# the banks' input pins carry no slew limit in their views, so placement left a 200 um wire into u_bank3/lk_set[4]
+# with one driver at the far end (T7: 441 ps of slew and 146 ps of wire at the pin). Wires are cut at 150 um
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
+detailed_placement
 estimate_parasitics -placement
 
 # setup repair is bounded here, since the loop and the check stage miss by more than resizing can mend

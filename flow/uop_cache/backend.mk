@@ -12,8 +12,8 @@ $(CACHE)/4_1_cts.odb: $(CACHE)/3_4_place.odb flow/scripts/cache_cts.tcl $(CACHE_
 # routing
 cache-route: $(CACHE)/5_2_route.odb
 
-$(CACHE)/5_1_grt.odb: $(CACHE)/4_1_cts.odb flow/scripts/global_route.tcl $(CACHE_STAGE_DEPS)
-	$(call cache_backend_stage,global_route)
+$(CACHE)/5_1_grt.odb: $(CACHE)/4_1_cts.odb flow/scripts/cache_global_route.tcl $(CACHE_STAGE_DEPS)
+	$(call cache_backend_stage,cache_global_route)
 
 $(CACHE)/5_2_route.odb: $(CACHE)/5_1_grt.odb flow/scripts/route.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_backend_stage,route)

@@ -1,0 +1,58 @@
+# Global route of the top. It differs from the bank's stage in three ways, each from a run of the top:
+# - no critical-net or resistance-aware routing, which slowed each congestion iteration to over a minute (T7);
+# - no setup repair on routed wires: repair_design alone ran 13 minutes over the 53,000 nets without a first
+#   progress line (T7), so setup repair stays with the clock tree stage;
+# - hold is repaired on the global-route parasitics written out and read back as SPEF, so that each inserted
+#   buffer's nets are estimated from placement. With the router's own parasitics the resizer routes every
+#   changed net again, and T7 and T8 mended about ten of some 1,800 endpoints a minute that way.
+source [file join [file dirname [info script]] load.tcl]
+load_stage $::env(BUILD_DIR)/4_1_cts.odb
+set_propagated_clock [all_clocks]
+
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+write_guides $::env(BUILD_DIR)/5_1_grt_unrepaired.guide
+write_db $::env(BUILD_DIR)/5_1_grt_unrepaired.odb
+
+# the port budgets take their reference register from the routed tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -global_routing -spef_file $::env(BUILD_DIR)/5_1_grt_unrepaired.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set fields {slew cap fanout input_pins}
+report_checks -path_delay min -corner fast -group_path_count 5 -fields $fields -digits 1 > $reports/grt_hold_unrepaired.rpt
+
+# the router's parasitics stand for every net that the repair leaves alone
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BUILD_DIR)/5_1_grt_unrepaired_$corner.spef
+}
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+check_antennas -report_file $reports/grt_antennas.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 5 -fields $fields -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields $fields -digits 1 > $reports/grt_hold.rpt
+report_checks -path_delay max -corner slow -format slack_only
+report_checks -path_delay min -corner slow -format slack_only
+report_checks -path_delay min -corner fast -format slack_only
+report_tns -digits 1
+report_design_area
+
+write_db $::env(BUILD_DIR)/5_1_grt.odb
