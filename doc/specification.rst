@@ -720,6 +720,15 @@ pin (the middle of its pin edge) and to the top's groups. The bank's own tree
 is accounted for when the top's tree is balanced, so that the banks' and the
 top's registers see one mean arrival.
 
+The tree builder takes a bank's pin as a sink with the longest internal path
+of its view, but the top's registers sit one clock gate and a subtree below
+the register tree's leaves, so the built tree clocks the banks' registers
+early. After the tree, the flow delays each bank's pin with a chain of
+buffers in the spine until pin latency plus the midpoint of the view's
+shortest and longest internal paths meets the mean latency of the top's
+registers at SS, within 15 ps (run T8: one to three BUFx4 a bank, the banks'
+registers at 790 to 815 ps against a mean of 805 ps).
+
 Leaf gating cannot meet the idle limit, so the clock is gated near the root.
 Every gate is an ICG behind ``uop_clock_gate``, with ``scan_en`` on its test
 pin. Every gate's enable is registered one cycle ahead, so no gate enable lies

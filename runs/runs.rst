@@ -33,6 +33,7 @@ T7    uop_cache d515d46, on B7                global route -498.9    n/a        
 F5    both      d515d46, B7 and T7            placed, flat -295.4    -121,425   +6.0      n/a      n/a   n/a    n/a
 T8    uop_cache T7 placed, bank clocks        clock tree   -211.9    -40,897    +10.1     n/a      n/a   n/a    n/a
 T8    uop_cache T7 placed, bank clocks        global route -549.9    -477,754   -141.9    0        n/a   n/a    n/a
+T8    uop_cache T7 placed, bank clocks        routed       -551.3    -632,037   -126.5    0        2     57,438 7,180.1
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -56,10 +57,15 @@ overflow of T5 to T7 is that of a 5-iteration trial route; the flow's own
 global route of T7 ran 50 iterations and found none. T7's global-route row
 is before repair; its hold repair found 1,727 endpoints, was still running
 at the end of the session and was not kept. F5 is the flat timing of B7's
-and T7's placed netlists at SS, with hold at FF. S2 to S4 are whole
-sign-off runs of the bank: S2 on B6 with the ECO database that had lost the
-router's patches, S3 and S4 on B7, S4 after the pending list and the record
-were brought up to date (SIGNOFF OPEN, setup -4.7 ps).
+and T7's placed netlists at SS, with hold at FF. T8 is T7's placed top
+taken through the clock tree with the banks' pins balanced, a global route
+whose hold repair reads the router's parasitics back as SPEF, the detailed
+route and the finishing stage; its routed row is from the finishing stage's
+report on extracted parasitics, with hold at FF, the detailed router's
+marker count, and cells and area of the top's own standard cells. S2 to S4
+are whole sign-off runs of the bank: S2 on B6 with the ECO database that
+had lost the router's patches, S3 and S4 on B7, S4 after the pending list
+and the record were brought up to date (SIGNOFF OPEN, setup -4.7 ps).
 
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
 `Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the
@@ -67,4 +73,4 @@ flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6, B7, S2 to S4), `Top routing and back end <top_backend.rst>`_ (T5 to
-T7).
+T8).

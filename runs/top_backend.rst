@@ -210,6 +210,48 @@ Two causes account for the worst of it, both read from the router's SPEF:
   through 242 ps of wire (722 ps of slew) on the path from
   ``u_issue/next_pos[0]`` into ``u_bank7/lk_key[13]`` (-475.4 ps).
 
-A second scratch run cuts every clock wire at 60 um after the tree
-(``repair_clock_nets -max_wire_length 60``) and routes again, to judge the
-first cause at global route; its figures are below once it has run.
+A second scratch run (T8c, not kept) cut every clock wire at 60 um right
+after the tree (``repair_clock_nets -max_wire_length 60``), then balanced
+the banks and repaired as T8 did, and routed again to judge the first cause
+at global route. After its clock tree: setup -216.8 ps, TNS -27.3 ns, 1,835
+hold buffers. At global route before hold repair: setup -500.7 ps (T8
+-549.9) and hold -98.0 ps at FF (T8 -181.7). Some of the check stage's
+flops were still clocked about 200 ps after the top's mean at FF (628 and
+646 ps), so the cut halves the first cause without removing it; leaves
+that stay short by construction are the next change to judge. A third
+scratch run (T8d) added a smaller clustering diameter and size to the tree
+builder (30 um and 16 sinks) on top of T8c's cut: hold -115.4 ps and setup
+-571.5 ps at global route, no better than T8c. Keeping the check stage's
+flops near their clock gate, or a gate for each region of the spine, is
+what remains to try.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+``flow/scripts/route.tcl`` on T8's global route, 8 threads: 2 h 45 min,
+peak 34.3 GB. The markers fell from 57,304 after the first pass to 16,874,
+14,862, 1,761 and 22 after the fourth optimisation pass, and to two by the
+64th iteration (``build/cache/reports/route_drc.rpt``):
+
+======================== ======== ========================================
+marker                   layer    where
+======================== ======== ========================================
+Metal Spacing            M7       ``hclk`` against ``hresetn``, south edge
+Metal Spacing            M7       ``hclk`` against ``ahb_hwrite``
+======================== ======== ========================================
+
+Both sit at the ``hclk`` pin, one track from each neighbour. The tree
+builder gives a clock root net double spacing, which pins placed one track
+apart cannot give; the clock ports need free tracks on both sides. Wire
+length 2,126,631 um, no antenna violation.
+
+ECO
+~~~
+
+The ECO stage extracted the routed top and read setup -583.5 ps (TNS
+-741.8 ns, 3,588 endpoints) and hold -126.5 ps. Its first resize crashed
+OpenROAD (signal 11 in ``GlobalRouter::addDirtyNet``, called from
+``dbInst::swapMaster`` in the resizer's threshold-swap move), so the top
+runs the stage with its resizing left out (``ECO_RESIZE=0`` in
+``flow/uop_cache/backend.mk``) and its change list is empty. The bank's
+ECO stage is unchanged.

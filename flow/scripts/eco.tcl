@@ -21,13 +21,26 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# a level can leave the resizing out (ECO_RESIZE = 0): on T8's routed top the first swap crashed OpenROAD
+# (signal 11 in GlobalRouter::addDirtyNet from dbInst::swapMaster), so its change list stays empty
+if {[info exists ::env(ECO_RESIZE)] && !$::env(ECO_RESIZE)} {
+  close [open $::env(BUILD_DIR)/5_3_eco_changes.tcl w]
+  puts "eco: resizing left out by ECO_RESIZE = 0, 0 cells to resize"
+  exit 0
+}
+
 # only sizing and threshold swaps, which keep every cell's place and leave the wires to a short repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# a level whose misses are too many for sizing to clear bounds the share of endpoints (ECO_REPAIR_TNS_PCT)
+set tns_pct 100
+if {[info exists ::env(ECO_REPAIR_TNS_PCT)]} {
+  set tns_pct $::env(ECO_REPAIR_TNS_PCT)
+}
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
-  -repair_tns 100 -max_passes 4 -verbose
+  -repair_tns $tns_pct -max_passes 4 -verbose
 
 set changes [open $::env(BUILD_DIR)/5_3_eco_changes.tcl w]
 set count 0

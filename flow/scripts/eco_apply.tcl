@@ -51,7 +51,13 @@ if {[llength $changed]} {
   }
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # a level whose main route ended with markers that the router cannot clear bounds the iterations
+  # (ECO_DROUTE_END_ITER), since each further one only repeats them
+  set end_iter 64
+  if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
+    set end_iter $::env(ECO_DROUTE_END_ITER)
+  }
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $end_iter -verbose 1
   check_placement -verbose
   global_connect
 }

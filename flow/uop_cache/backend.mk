@@ -1,4 +1,8 @@
-CACHE_BACKEND_ORFS = $(CACHE_ORFS) NUM_CORES=8 BANK_DIR=$(CURDIR)/$(BANK_VIEWS) GRT_CRITICAL_NETS_PCT=0 GRT_SETUP_REPAIR=0
+# the top's ECO would size for a fifth of its failing endpoints, as its clock tree stage repairs, and route
+# its changes for eight iterations, since T8's main route ended on two spacing markers at the hclk pin that
+# no further iteration cleared. On T8 its first resize crashed OpenROAD, so the resizing is left out
+CACHE_BACKEND_ORFS = $(CACHE_ORFS) NUM_CORES=8 BANK_DIR=$(CURDIR)/$(BANK_VIEWS) GRT_CRITICAL_NETS_PCT=0 GRT_SETUP_REPAIR=0 \
+  ECO_REPAIR_TNS_PCT=20 ECO_DROUTE_END_ITER=8 ECO_RESIZE=0
 cache_backend_stage = $(CACHE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 .PHONY: cache-cts cache-route cache-final cache-gds cache-signoff

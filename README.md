@@ -9,17 +9,20 @@ BIST collars) is hardened once and placed eight times in the top `uop_cache`,
 whose spine holds the issue loop, the check stage, the crossbars, the
 AHB-Lite registers, the memory BIST sequencer and the test access port.
 
-![The placed top, eight banks about the spine (run T7)](runs/uop_cache_placed.png)
+![The routed top, eight banks about the spine (run T8)](runs/uop_cache_routed.png)
 
 The design is not signed off. The RTL is frozen at 40121d2. The bank is
 routed to GDS, and its whole sign-off run (S4 on B7) passes every check but
 setup, which it misses by 4.7 ps on eight paths from the lookup inputs. The
-top is placed and its clock tree built, and its global route found no
-overflow, but it has no routed database, GDS or sign-off run yet: hold
-repair on its global-route parasitics did not finish, because the tree
-clocks the top's registers about 130 ps after the banks' own flops. The
-pointer loop misses by 295 ps in the flat timing of both placed levels.
-`signoff/pending` lists every known miss with its figure and cause.
+top is routed (run T8): its clock tree now balances the banks' pins against
+its own registers, its global route has no overflow, and its detailed route
+ended with two spacing markers at the `hclk` pin. On extracted parasitics it
+misses setup by 551.3 ps and hold by 126.5 ps, chiefly because a few long
+leaf nets of the check stage's clock tree run on M2 and M3 and clock their
+flops up to 360 ps late, and because long signal nets into the banks reach
+the same resistance (`runs/top_backend.rst`). The pointer loop misses by
+295 ps in the flat timing of both placed levels. `signoff/pending` lists
+every known miss with its figure and cause.
 
 ## Targets and results
 
@@ -29,7 +32,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup -4.7 ps on 8 of 9,851 endpoints (`lk_en` to the metadata read enables); hold +3.2 ps | S4 on B7, d515d46 |
-| core clock, top | 1.111 ns at SS, 5 % OCV | placed: WNS -124.2 ps, TNS -4.4 ns; after the clock tree: -260.4 ps, TNS -45.1 ns | T7, d515d46 |
+| core clock, top | 1.111 ns at SS, 5 % OCV | placed: WNS -124.2 ps, TNS -4.4 ns (T7); after the clock tree -211.9 ps, TNS -40.9 ns; routed, extracted: -551.3 ps, TNS -632.0 ns; hold -126.5 ps at FF | T7, T8 (0f77564 and the ECO stage of this commit) |
 | next-line pointer loop | one cycle | flat, both levels placed: -295.4 ps (wire 339 ps against 328, select 242 against 135, drive into the bank 193 against 25, bank mux 224 against 60) | F5 on B7 and T7 |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
@@ -50,7 +53,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | bank power | reported beside the limits | 43.0 mW for bank 0 in the full-load run, 39.2 mW of it the macros at the specification's access power (an estimate) | S4, d515d46 |
 | flops behind clock gates | at least 95 % | 97.75 % over both placed levels (bank 98.4 %, top 91.9 %) | `make check-gating` on B7 and T7 |
 | top channels | at most 10 um | 9.792 um | T7 |
-| top routing | no overflow | global route: 0 with 50 congestion iterations | T7 |
+| top routing | no overflow, clean detailed route | global route: no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB) | T8 |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced | `make scan-shift` on T7 placed and B7 routed |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the placed top with the routed bank | `make four-state`, 40121d2 |
 | idle power | at most 15 % of full load (standard cells) | 8.9 % (4.19 of 46.99 mW), an estimate: the placed top has no clock tree | `make power-ratios` on T7 placed and B7 routed |
