@@ -255,3 +255,48 @@ OpenROAD (signal 11 in ``GlobalRouter::addDirtyNet``, called from
 runs the stage with its resizing left out (``ECO_RESIZE=0`` in
 ``flow/uop_cache/backend.mk``) and its change list is empty. The bank's
 ECO stage is unchanged.
+
+Sign-off and the project's own checks on T8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's first whole sign-off run (``signoff run signoff/uop_cache.toml
+-j 6 --record``, into ``build/signoff/cache_full``) was started on T8's
+final database and GDS. Its first results:
+
+============ ======== ====================================================
+check        result   what it found
+============ ======== ====================================================
+lock, size   pass
+design       pass
+bench        pass     17 of 17
+coverage     pass
+mutants      pass     3 survivors named as notes
+gatesim      pass     24 of 24 on the synthesised and final netlists
+equiv, rtl   pass     compared with scan_en and test_mode at 0
+placement    pass
+lvs          pass     7 of 7 on the merged GDS
+structure    fail     59 top-level inputs unread, not listed under allow
+crossings    fail     the configuration named ``core_hold``, which became
+                      the register ``core_up`` in cd316c6: one crossing
+                      unlisted, one gate unnamed, one entry matching
+                      nothing
+============ ======== ====================================================
+
+With the two crossing entries renamed to ``core_up``, ``crossings`` passes
+(``signoff run signoff/uop_cache.toml --only crossings``, into
+``build/signoff/cache_crossings``). The unread inputs are to be listed
+under allow with their reasons once the run's report names all 59.
+
+Own checks on the routed netlists of T8 and B7:
+
+- ``make four-state-netlist``: pass, also with ``tck`` stopped.
+- ``make flat-timing``: its first run took the port budgets from ideal
+  clocks while the registers had propagated ones, so every port path read
+  up to 980 ps wrong; ``scripts/flat_timing.tcl`` now sets the tree as
+  built before it reads the constraints and reads the parasitics again
+  after them. On the second run, functional mode at SS: setup -591.5 ps
+  (``u_bank2/rsp_hit`` through the top into the metadata read address of
+  ``u_bank3``, the loop), hold -82.8 ps. Its stage-by-stage table of the
+  loop is wrong on routed netlists: it finds no launching bank and puts
+  2,249 ps in the bank's fill mux, so the loop's stages on the routed
+  design are not measured yet.

@@ -86,10 +86,20 @@ if {[catch {
   }
   report_parasitic_annotation
 
+  # routed netlists carry their clock trees, placed ones are timed with ideal clocks. With the tree built,
+  # the constraints take their port budgets from the registers' mean arrival, and the parasitics are read
+  # again after them, since the ports' loads are timed wrongly until then
+  set propagated [expr {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)}]
+  if {$propagated} {
+    set ::clock_tree_built 1
+  }
   read_sdc $sdc
-  # routed netlists carry their clock trees, placed ones are timed with ideal clocks
-  if {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)} {
+  if {$propagated} {
     set_propagated_clock [all_clocks]
+    read_spef $top_spef
+    for {set bank 0} {$bank < 8} {incr bank} {
+      read_spef -path u_bank$bank $bank_spef
+    }
   }
   # the macros have one typical view, so they take the wider derate of the bank's own constraints
   set macros [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]

@@ -186,7 +186,7 @@ reason = "trst_n clears the test access port's flops asynchronously, so that the
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ctrl.u_slave.xfer_req", "u_ctrl.u_slave.fabric_hold*"]
-gated_by = ["u_ctrl.u_regs.core_hold*", "u_ctrl.u_regs.u_fabric_up_sync.q"]
+gated_by = ["u_ctrl.u_regs.core_up", "u_ctrl.u_regs.u_fabric_up_sync.q"]
 reason = "register request and the fabric's reset state, each into a two-flop synchroniser on clk, and the request's synchroniser is cleared while either side is in reset"
 
 [[crossing]]
@@ -196,9 +196,9 @@ reason = "held by the fabric while the request is up, and read by the core only 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.u_regs.xfer_ack", "u_ctrl.u_regs.core_hold*"]
+from = ["u_ctrl.u_regs.xfer_ack", "u_ctrl.u_regs.core_up"]
 gated_by = ["u_ctrl.u_slave.fabric_hold*", "u_ctrl.u_slave.u_core_up_sync.q"]
-reason = "acknowledge and the core's reset state, each into a two-flop synchroniser on hclk, and the acknowledge's synchroniser is cleared while either side is in reset"
+reason = "acknowledge and the core's reset state (core_up, a register since cd316c6), each into a two-flop synchroniser on hclk, and the acknowledge's synchroniser is cleared while either side is in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -33,7 +33,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 |---|---|---|---|
 | core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup -4.7 ps on 8 of 9,851 endpoints (`lk_en` to the metadata read enables); hold +3.2 ps | S4 on B7, d515d46 |
 | core clock, top | 1.111 ns at SS, 5 % OCV | placed: WNS -124.2 ps, TNS -4.4 ns (T7); after the clock tree -211.9 ps, TNS -40.9 ns; routed, extracted: -551.3 ps, TNS -632.0 ns; hold -126.5 ps at FF | T7, T8 (0f77564 and the ECO stage of this commit) |
-| next-line pointer loop | one cycle | flat, both levels placed: -295.4 ps (wire 339 ps against 328, select 242 against 135, drive into the bank 193 against 25, bank mux 224 against 60) | F5 on B7 and T7 |
+| next-line pointer loop | one cycle | flat, both levels placed: -295.4 ps (wire 339 ps against 328, select 242 against 135, drive into the bank 193 against 25, bank mux 224 against 60); flat, both levels routed: -591.5 ps worst setup in the functional mode at SS, on the loop from `u_bank2/rsp_hit` into `u_bank3`'s metadata read address (its stage table is not yet right on routed netlists) | F5 on B7 and T7; `make flat-timing` on B7 and T8 routed |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
 | redirect latency | at most 6 cycles | 5 | testbench run redirect, 40121d2 |
@@ -55,11 +55,11 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | top channels | at most 10 um | 9.792 um | T7 |
 | top routing | no overflow, clean detailed route | global route: no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB) | T8 |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced | `make scan-shift` on T7 placed and B7 routed |
-| four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the placed top with the routed bank | `make four-state`, 40121d2 |
+| four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the routed top with the routed bank | `make four-state`, 40121d2; `make four-state-netlist` on T8 and B7 |
 | idle power | at most 15 % of full load (standard cells) | 8.9 % (4.19 of 46.99 mW), an estimate: the placed top has no clock tree | `make power-ratios` on T7 placed and B7 routed |
 | one-window power | at most 60 % of full load (standard cells) | 39.4 % (18.52 mW); total with macros 37.5 mW against 94.5 mW at full load | `make power-ratios` on T7 placed and B7 routed |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | not measured: the top has no routed grid; the bank alone 0.545 % at full load | S4 |
-| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: lock, size, design, bench, coverage, mutants and goals pass, the rest not run | S4 on B7; top at 40121d2 |
+| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: first whole run on T8 under way at this commit: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement and LVS pass; structure fails on 59 unread inputs not yet listed; crossings failed on two stale register names and passes with them mended | S4 on B7; top run on T8 |
 
 ## Tools
 
