@@ -154,7 +154,8 @@ Top ports
      - 32
      - in
      - ``hclk``
-     - address, bits [7:0] decoded
+     - address, bits [7:2] decoded as a word offset; bits [1:0] and
+       [31:8] are not read
    * - ``ahb_htrans``
      - 2
      - in
@@ -174,7 +175,8 @@ Top ports
      - 32
      - in
      - ``hclk``
-     - write data, in the data phase
+     - write data, in the data phase; bits [2:0] hold every writable
+       field, and bits [31:3] are not read
    * - ``ahb_hready``
      - 1
      - in
@@ -313,8 +315,9 @@ AHB-Lite
 ~~~~~~~~
 
 An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
-``ahb_hready`` are high. The slave decodes ``ahb_haddr[7:0]`` and ignores the
-bits above it. Every access is taken as a 32-bit word, whatever ``ahb_hsize``
+``ahb_hready`` are high. The slave decodes ``ahb_haddr[7:2]`` as a word
+offset and reads neither the two byte-address bits nor the bits above bit 7,
+which the fabric decodes into ``ahb_hsel``. Every access is taken as a 32-bit word, whatever ``ahb_hsize``
 says. Fabric registers answer with no wait state. A core register access
 crosses to the core clock and back by a handshake, with ``ahb_hreadyout`` low
 until it completes. An offset not in the map, and any core register access

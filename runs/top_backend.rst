@@ -284,8 +284,12 @@ crossings    fail     the configuration named ``core_hold``, which became
 
 With the two crossing entries renamed to ``core_up``, ``crossings`` passes
 (``signoff run signoff/uop_cache.toml --only crossings``, into
-``build/signoff/cache_crossings``). The unread inputs are to be listed
-under allow with their reasons once the run's report names all 59.
+``build/signoff/cache_crossings``). The 59 unread inputs are AHB-Lite
+bits that the register slave does not read by design (``ahb_haddr[1:0]``
+and ``[31:8]``, ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:3]``);
+listed under allow with their reasons, ``structure`` passes (``--only
+structure``, into ``build/signoff/cache_structure``). The interface
+manual's AHB-Lite section now says which bits are read.
 
 Own checks on the routed netlists of T8 and B7:
 

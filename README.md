@@ -59,7 +59,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | idle power | at most 15 % of full load (standard cells) | 8.9 % (4.19 of 46.99 mW), an estimate: the placed top has no clock tree | `make power-ratios` on T7 placed and B7 routed |
 | one-window power | at most 60 % of full load (standard cells) | 39.4 % (18.52 mW); total with macros 37.5 mW against 94.5 mW at full load | `make power-ratios` on T7 placed and B7 routed |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | not measured: the top has no routed grid; the bank alone 0.545 % at full load | S4 |
-| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: first whole run on T8 under way at this commit: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement and LVS pass; structure fails on 59 unread inputs not yet listed; crossings failed on two stale register names and passes with them mended | S4 on B7; top run on T8 |
+| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: first whole run on T8 under way at this commit: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement and LVS pass; structure failed on 59 unread AHB-Lite inputs and passes with them listed; crossings failed on two stale register names and passes with them mended | S4 on B7; top run on T8 |
 
 ## Tools
 
