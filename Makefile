@@ -263,7 +263,8 @@ $(CACHE_VIEWS)/uop_cache_func.sdc: $(CACHE_SDC)
 $(CACHE_VIEWS)/uop_cache_%.lib: $(CACHE)/6_final.odb $(CACHE_VIEWS)/uop_cache_func.sdc flow/scripts/bank_views.tcl
 	$(CACHE_ORFS) BANK_DIR=$(CURDIR)/$(BANK_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_views.tcl \
 	  RUN_LOG_NAME_STEM=views_routed_$* VIEW_CORNER=$* VIEW_SDC=$(CURDIR)/$(CACHE_VIEWS)/uop_cache_func.sdc \
-	  VIEW_DIR=$(CURDIR)/$(CACHE_VIEWS)
+	  VIEW_DIR=$(CURDIR)/$(CACHE_VIEWS) \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(BANK_VIEWS)/uop_bank_typical.lib'
 
 .PHONY: handoff
 handoff: bank-views-routed $(BANK)/6_final.gds $(CACHE)/6_final.gds \

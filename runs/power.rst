@@ -28,3 +28,23 @@ limit at this full load is 7.05 mW against 4.19 mW measured, and the tree's
 own power is not in it. The macro power rests on the specification's
 figures. A fault run that gives the idle run the full-load activity fails
 (``make power-ratios-fault``).
+
+On the routed top (T8)
+----------------------
+
+``make power-ratios`` on T8's final netlist with its extracted parasitics
+and B7's routed bank, 1,075 s::
+
+    254030 cells, 48 of them macros
+    parasitics: 0 of 263198 drivers with loads have none (0 of them on clock nets), 0 have part (0.000 %)
+    run          std cells mW  macro mW  total mW  ratio (cells)  limit  verdict
+    workload           62.410    47.500   109.910        100.0 %      -  full load
+    one_window         27.447    19.000    46.447         44.0 %   60 %  PASS
+    idle                5.221     0.000     5.221          8.4 %   15 %  PASS
+    POWER RATIOS PASS
+
+With the top's clock tree, hold buffers and routed wires in, full load
+rises from 46.99 to 62.41 mW of standard-cell power and idle from 4.19 to
+5.22 mW; both ratios stay within their limits. The macro power still rests
+on the specification's access figures and the SRAMs' typical-only views,
+so these are estimates.

@@ -56,8 +56,8 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | top routing | no overflow, clean detailed route | global route: no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB) | T8 |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced | `make scan-shift` on T7 placed and B7 routed |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the routed top with the routed bank | `make four-state`, 40121d2; `make four-state-netlist` on T8 and B7 |
-| idle power | at most 15 % of full load (standard cells) | 8.9 % (4.19 of 46.99 mW), an estimate: the placed top has no clock tree | `make power-ratios` on T7 placed and B7 routed |
-| one-window power | at most 60 % of full load (standard cells) | 39.4 % (18.52 mW); total with macros 37.5 mW against 94.5 mW at full load | `make power-ratios` on T7 placed and B7 routed |
+| idle power | at most 15 % of full load (standard cells) | 8.4 % (5.22 of 62.41 mW), an estimate | `make power-ratios` on T8 and B7 routed |
+| one-window power | at most 60 % of full load (standard cells) | 44.0 % (27.45 mW); total with macros 46.4 mW against 109.9 mW at full load (estimates) | `make power-ratios` on T8 and B7 routed |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | not measured: the top has no routed grid; the bank alone 0.545 % at full load | S4 |
 | sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: first whole run on T8 under way at this commit: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement and LVS pass; structure failed on 59 unread AHB-Lite inputs and passes with them listed; crossings failed on two stale register names and passes with them mended | S4 on B7; top run on T8 |
 
