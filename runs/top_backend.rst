@@ -304,3 +304,12 @@ Own checks on the routed netlists of T8 and B7:
   loop is wrong on routed netlists: it finds no launching bank and puts
   2,249 ps in the bank's fill mux, so the loop's stages on the routed
   design are not measured yet.
+- ``make scan-shift``: every one of the 17 chains shifts as traced on
+  T8's final netlist with eight copies of B7's (37,973 scan flops, 4,842
+  shift cycles in Icarus, about 50 minutes); pass.
+- ``make power-ratios``: idle 8.4 % and one window 44.0 % of full load in
+  standard-cell power; pass (``runs/power.rst``).
+- ``make handoff``: GDS, LEF, Liberty for SS, TT and FF (each written in a
+  session of its own), netlist, SPEF and SDC of both levels in
+  ``build/handoff``, 3 minutes once the top's typical view was given its
+  libraries.

@@ -54,7 +54,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | flops behind clock gates | at least 95 % | 97.75 % over both placed levels (bank 98.4 %, top 91.9 %) | `make check-gating` on B7 and T7 |
 | top channels | at most 10 um | 9.792 um | T7 |
 | top routing | no overflow, clean detailed route | global route: no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB) | T8 |
-| scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced | `make scan-shift` on T7 placed and B7 routed |
+| scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced on the routed top with its routed banks (4,842 shift cycles) | `make scan-shift` on T8 and B7 routed |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the routed top with the routed bank | `make four-state`, 40121d2; `make four-state-netlist` on T8 and B7 |
 | idle power | at most 15 % of full load (standard cells) | 8.4 % (5.22 of 62.41 mW), an estimate | `make power-ratios` on T8 and B7 routed |
 | one-window power | at most 60 % of full load (standard cells) | 44.0 % (27.45 mW); total with macros 46.4 mW against 109.9 mW at full load (estimates) | `make power-ratios` on T8 and B7 routed |
@@ -100,7 +100,7 @@ IR checks. It takes about 20 minutes on 8 cores.
 | `make ir-combined` | the static drop of the top and the bank added, from both sign-off runs |
 | `make check-gating` | the share of flops behind clock gates over both levels |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
-| `make signoff` | every level from a clean checkout to GDS with its ECO, both whole sign-off runs, the hand-off views and the own checks; not yet run end to end |
+| `make signoff` | every level from a clean checkout to GDS with its ECO, both whole sign-off runs, the hand-off views and the own checks; not yet run end to end (each of its steps has run on B7 and T8) |
 | `make model` | the two Murphi models of the window order and the pipeline |
 | `tb/run.sh` | the twelve testbench runs in Verilator, outside signoff |
 
