@@ -65,7 +65,8 @@ report on extracted parasitics, with hold at FF, the detailed router's
 marker count, and cells and area of the top's own standard cells. S2 to S4
 are whole sign-off runs of the bank: S2 on B6 with the ECO database that
 had lost the router's patches, S3 and S4 on B7, S4 after the pending list
-and the record were brought up to date (SIGNOFF OPEN, setup -4.7 ps).
+and the record were brought up to date (SIGNOFF OPEN, setup -4.7 ps). S5 is
+the first whole sign-off run of the top, on T8 (``runs/top_backend.rst``).
 
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
 `Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the

@@ -313,3 +313,59 @@ Own checks on the routed netlists of T8 and B7:
   session of its own), netlist, SPEF and SDC of both levels in
   ``build/handoff``, 3 minutes once the top's typical view was given its
   libraries.
+
+The whole sign-off run on T8 (S5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run (``-j 6``, patience 4, into ``build/signoff/cache_full``) took
+about two hours for the checks below; its routing check was still running
+at this commit, so the run has no verdict line yet. It ran before the
+crossing and allow entries above were mended, so it reads structure and
+crossings as failed; both pass in runs of their own since.
+
+============ ======== ====================================================
+check        result   what it found
+============ ======== ====================================================
+lock, size,  pass
+design,
+bench,
+coverage,
+mutants,
+gatesim,
+equiv, rtl
+placement    pass
+lvs          pass     on the merged GDS, 7 of 7
+power        pass     5 of 5
+grid         pass     7 of 7
+macros       pass     7 of 7
+parasitics   pass
+corners      pass     14 of 14
+sdc          pass     31 of 31
+constrained  pass     26 of 26
+exceptions   pass     3 of 3
+structure    fail     59 unread AHB-Lite inputs, listed since
+crossings    fail     stale name ``core_hold``, mended since
+ir           fail     3.87 % on VDD, 4.25 % on VSS (at most 1.6), inside
+                      the south banks
+electrical   fail     1,876 pins over 320 ps of slew at SS (worst
+                      1.71 ns); one pin 97.4 fF against 92.16
+slack        fail     setup -551.3 ps at SS (3,398 endpoints); output
+                      setup -438.5 ps on ``scan_out[6]``; hold -126.5 ps
+                      at FF (813 endpoints) and -82.8 ps at SS; output
+                      hold -1.7 ps at FF on three ``uq_uops``
+clocks       fail     port skew 287.6 ps at SS against 55.6 (1,618 of
+                      2,135 port registers); clock slew 323.8 ps at TT on
+                      6 pins against 60
+drc          fail     M7.W.3: 358 at the north fill pins; V6.S.1-2-3:
+                      143,356 in the grid's M6 to M7 vias (34 nm apart
+                      where the deck wants 45); on 434 of 2,170 windows
+routing      running  the router left two M7 markers at the ``hclk`` pin
+============ ======== ====================================================
+
+Every miss stands in ``signoff/pending`` with its figure and cause. The
+next changes, in the order that clears the most: the grid's M6 to M7 vias
+(``-cut_pitch``) and the fill pins' widths; the check stage's clock leaves
+kept short (T8c's cut and a placement of its flops near their gate); slew
+repair on routed wires with long nets on M4 and above; the top's feed into
+the south banks for IR; free tracks beside the clock pins; the chains'
+last flops near their pins.

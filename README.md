@@ -16,8 +16,11 @@ routed to GDS, and its whole sign-off run (S4 on B7) passes every check but
 setup, which it misses by 4.7 ps on eight paths from the lookup inputs. The
 top is routed (run T8): its clock tree now balances the banks' pins against
 its own registers, its global route has no overflow, and its detailed route
-ended with two spacing markers at the `hclk` pin. On extracted parasitics it
-misses setup by 551.3 ps and hold by 126.5 ps, chiefly because a few long
+ended with two spacing markers at the `hclk` pin. Its first whole sign-off
+run (S5) fails on slack, clock skew, slew, IR and two DRC rules of its grid
+and pins, and passes LVS, placement, power, the bench, gate-level
+simulation and equivalence. On extracted parasitics it misses setup by
+551.3 ps and hold by 126.5 ps, chiefly because a few long
 leaf nets of the check stage's clock tree run on M2 and M3 and clock their
 flops up to 360 ps late, and because long signal nets into the banks reach
 the same resistance (`runs/top_backend.rst`). The pointer loop misses by
@@ -58,8 +61,8 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the routed top with the routed bank | `make four-state`, 40121d2; `make four-state-netlist` on T8 and B7 |
 | idle power | at most 15 % of full load (standard cells) | 8.4 % (5.22 of 62.41 mW), an estimate | `make power-ratios` on T8 and B7 routed |
 | one-window power | at most 60 % of full load (standard cells) | 44.0 % (27.45 mW); total with macros 46.4 mW against 109.9 mW at full load (estimates) | `make power-ratios` on T8 and B7 routed |
-| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | not measured: the top has no routed grid; the bank alone 0.545 % at full load | S4 |
-| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: first whole run on T8 under way at this commit: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement and LVS pass; structure failed on 59 unread AHB-Lite inputs and passes with them listed; crossings failed on two stale register names and passes with them mended | S4 on B7; top run on T8 |
+| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | top alone 3.87 % on VDD and 4.25 % on VSS at the workload's power, inside the south banks; the bank alone 0.545 %; the combined figure not yet computed | S5 on T8, S4 on B7 |
+| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: first whole run S5 on T8, routing check still running at this commit: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement, LVS, power, grid, macros, parasitics, corners, sdc, constrained and exceptions pass; structure and crossings failed on configuration and pass in runs of their own since; ir (4.25 %), electrical (slew), slack (setup -551.3 ps, hold -126.5 ps), clocks (port skew) and DRC (grid vias, fill pin widths) fail, each in `signoff/pending` | S4 on B7; S5 on T8 |
 
 ## Tools
 
