@@ -216,6 +216,9 @@ ir-combined-fault:
 	! tclsh scripts/ir_combined.tcl tests/cases/ir_report_no_figure.json tests/cases/ir_report_no_figure.json
 	tclsh scripts/ir_combined.tcl tests/cases/ir_report_high.json tests/cases/ir_report_high.json | grep -q "ir_drop_combined FAIL" && \
 	  ! tclsh scripts/ir_combined.tcl tests/cases/ir_report_high.json tests/cases/ir_report_high.json > /dev/null
+	tclsh scripts/ir_combined.tcl tests/cases/ir_report_high_record.json tests/cases/ir_report_high_record.json | \
+	  grep -q "ir_drop_combined FAIL" && \
+	  ! tclsh scripts/ir_combined.tcl tests/cases/ir_report_high_record.json tests/cases/ir_report_high_record.json > /dev/null
 
 # the project's own checks beside sign-off
 include scripts/four_state.mk

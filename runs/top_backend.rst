@@ -317,11 +317,14 @@ Own checks on the routed netlists of T8 and B7:
 The whole sign-off run on T8 (S5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run (``-j 6``, patience 4, into ``build/signoff/cache_full``) took
-about two hours for the checks below; its routing check was still running
-at this commit, so the run has no verdict line yet. It ran before the
-crossing and allow entries above were mended, so it reads structure and
-crossings as failed; both pass in runs of their own since.
+The run (``-j 6``, patience 4, ``--record``, into
+``build/signoff/cache_full``) took 2 h 2 min and ends SIGNOFF FAIL: 21
+checks pass, levels is open on the bank's S4, and structure, crossings, ir,
+drc, slack, clocks and electrical fail. It ran before the crossing and
+allow entries above were mended, so it reads structure and crossings as
+failed; both pass in runs of their own since, and every other miss has a
+pending row, so the next whole run should end OPEN. It wrote the top's 19
+figures to ``runs/signoff.csv``.
 
 ============ ======== ====================================================
 check        result   what it found
@@ -359,7 +362,10 @@ clocks       fail     port skew 287.6 ps at SS against 55.6 (1,618 of
 drc          fail     M7.W.3: 358 at the north fill pins; V6.S.1-2-3:
                       143,356 in the grid's M6 to M7 vias (34 nm apart
                       where the deck wants 45); on 434 of 2,170 windows
-routing      running  the router left two M7 markers at the ``hclk`` pin
+routing      pass     6 of 6 (the router's two markers at ``hclk`` are
+                      not among its items)
+levels       open     the bank's own run (S4) is OPEN
+goals        pass     3 of 3
 ============ ======== ====================================================
 
 Every miss stands in ``signoff/pending`` with its figure and cause. The
@@ -369,3 +375,8 @@ kept short (T8c's cut and a placement of its flops near their gate); slew
 repair on routed wires with long nets on M4 and above; the top's feed into
 the south banks for IR; free tracks beside the clock pins; the chains'
 last flops near their pins.
+
+``make ir-combined`` on S4 and S5: 0.545 % (bank) and 4.246 % (top) at
+full load, 5.989 % at 1.25 times, against 3 %: fail. Its first run stopped
+on the report's figure, which signoff now gives as a record with a value
+rather than a number; ``scripts/ir_combined.tcl`` reads both forms.

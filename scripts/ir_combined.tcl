@@ -15,6 +15,10 @@ proc drop_pct {report} {
     error "$report has no ir_drop_pct figure in its ir check"
   }
   set value [dict get $data checks ir figures ir_drop_pct]
+  # the report gives a figure either as a number or as a record whose value holds it
+  if {[llength $value] > 1 && [dict exists $value value]} {
+    set value [dict get $value value]
+  }
   if {![string is double -strict $value] || $value <= 0} {
     error "$report gives ir_drop_pct '$value'"
   }

@@ -61,8 +61,8 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the routed top with the routed bank | `make four-state`, 40121d2; `make four-state-netlist` on T8 and B7 |
 | idle power | at most 15 % of full load (standard cells) | 8.4 % (5.22 of 62.41 mW), an estimate | `make power-ratios` on T8 and B7 routed |
 | one-window power | at most 60 % of full load (standard cells) | 44.0 % (27.45 mW); total with macros 46.4 mW against 109.9 mW at full load (estimates) | `make power-ratios` on T8 and B7 routed |
-| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | top alone 3.87 % on VDD and 4.25 % on VSS at the workload's power, inside the south banks; the bank alone 0.545 %; the combined figure not yet computed | S5 on T8, S4 on B7 |
-| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: first whole run S5 on T8, routing check still running at this commit: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement, LVS, power, grid, macros, parasitics, corners, sdc, constrained and exceptions pass; structure and crossings failed on configuration and pass in runs of their own since; ir (4.25 %), electrical (slew), slack (setup -551.3 ps, hold -126.5 ps), clocks (port skew) and DRC (grid vias, fill pin widths) fail, each in `signoff/pending` | S4 on B7; S5 on T8 |
+| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 5.989 % combined (top 4.246 % on VSS inside the south banks, bank 0.545 %) | `make ir-combined` on S4 and S5 |
+| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: SIGNOFF FAIL (S5 on T8, 2 h 2 min at 6 jobs): lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement, LVS, routing, power, grid, macros, parasitics, corners, sdc, constrained, exceptions and goals pass; levels open on the bank; structure and crossings failed on configuration and pass in runs of their own since; ir (4.25 %), electrical (slew), slack (setup -551.3 ps, hold -126.5 ps), clocks (port skew) and DRC (grid vias, fill pin widths) fail, each in `signoff/pending` | S4 on B7; S5 on T8 |
 
 ## Tools
 
