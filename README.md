@@ -24,7 +24,8 @@ simulation and equivalence. On extracted parasitics it misses setup by
 leaf nets of the check stage's clock tree run on M2 and M3 and clock their
 flops up to 360 ps late, and because long signal nets into the banks reach
 the same resistance (`runs/top_backend.rst`). The pointer loop misses by
-295 ps in the flat timing of both placed levels. `signoff/pending` lists
+295 ps in the flat timing of both placed levels and by 592 ps on both
+routed levels. `signoff/pending` lists
 every known miss with its figure and cause.
 
 ## Targets and results
@@ -35,7 +36,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup -4.7 ps on 8 of 9,851 endpoints (`lk_en` to the metadata read enables); hold +3.2 ps | S4 on B7, d515d46 |
-| core clock, top | 1.111 ns at SS, 5 % OCV | placed: WNS -124.2 ps, TNS -4.4 ns (T7); after the clock tree -211.9 ps, TNS -40.9 ns; routed, extracted: -551.3 ps, TNS -632.0 ns; hold -126.5 ps at FF | T7, T8 (0f77564 and the ECO stage of this commit) |
+| core clock, top | 1.111 ns at SS, 5 % OCV | placed: WNS -124.2 ps, TNS -4.4 ns (T7); after the clock tree -211.9 ps, TNS -40.9 ns; routed, extracted: -551.3 ps, TNS -632.0 ns; hold -126.5 ps at FF | T7, T8 (0f77564 to 85f02e8) |
 | next-line pointer loop | one cycle | flat, both levels placed: -295.4 ps (wire 339 ps against 328, select 242 against 135, drive into the bank 193 against 25, bank mux 224 against 60); flat, both levels routed: -591.5 ps worst setup in the functional mode at SS, on the loop from `u_bank2/rsp_hit` into `u_bank3`'s metadata read address (its stage table is not yet right on routed netlists) | F5 on B7 and T7; `make flat-timing` on B7 and T8 routed |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
@@ -49,7 +50,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | block size | about 185,000 instances | about 162,500 synthesised, about 196,500 with the top placed and the banks routed | B7, T7 |
 | mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | signoff mutants, 40121d2 |
 | mutants, bank | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | S4, d515d46 |
-| gate-level simulation | every run on both netlists | 24 of 24 on the bank's synthesised and routed netlists | S4, d515d46 |
+| gate-level simulation | every run on both netlists | 24 of 24 on the bank's synthesised and routed netlists, and 24 of 24 on the top's | S4, d515d46; S5 on T8 |
 | coverage | 90 % of lines and branches | 99.2 % of lines, 95.2 % of branches | signoff coverage, 40121d2 |
 | static IR drop, bank | 0.8 % at full load (its share of 3 %) | 0.545 % (3.8 mV) | S4, d515d46 |
 | bank DRC, LVS, routing | none beyond a stock block's | pass | S4, d515d46 |
