@@ -30,21 +30,28 @@ proc m9_straps {net_name} {
   return $straps
 }
 
-# each rail's bumps on a 50 um grid, the ground grid moved by half a pitch in x and y. every bump feeds
-# the strap beneath it at points 2 um apart along its 16 um pad, since one point per bump overstates the drop
+# each rail's bumps on a 50 um grid, the ground grid moved by half a pitch in x and y. every bump feeds each
+# strap of its rail that runs beneath its 16 um pad, at points 2 um apart along the pad, since one point per bump
+# overstates the drop
 proc feed_points {net_name x0 y0} {
   global pitch pad step die_width die_height
   set straps [m9_straps $net_name]
   set points {}
   for {set x $x0} {$x < $die_width} {set x [expr {$x + $pitch}]} {
-    set nearest [lindex [lsort -real -index 0 [lmap strap $straps {list [expr {abs([lindex $strap 0] - $x)}] {*}$strap}]] 0]
-    lassign $nearest distance strap_x strap_low strap_high
-    if {$distance > $pitch / 4} continue
+    set under {}
+    foreach strap $straps {
+      if {abs([lindex $strap 0] - $x) <= $pad / 2} {
+        lappend under $strap
+      }
+    }
     for {set y $y0} {$y < $die_height} {set y [expr {$y + $pitch}]} {
-      for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
-        set point_y [expr {$y + $offset}]
-        if {$point_y < $strap_low || $point_y > $strap_high} continue
-        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      foreach strap $under {
+        lassign $strap strap_x strap_low strap_high
+        for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
+          set point_y [expr {$y + $offset}]
+          if {$point_y < $strap_low || $point_y > $strap_high} continue
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        }
       }
     }
   }

@@ -17,6 +17,23 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# leaf nets are routed on the signal layers, so a long leaf is slow: T8 routed one leaf of the check stage's
+# gated tree over 223 um on M2 and M3 (9.76 kOhm, 61 fF), which clocked its flops some 360 ps late at FF and
+# broke hold, port skew and clock slew. Cutting every clock wire at 60 um halved the hold miss at global route
+# in a trial run from T8's placement (-98.0 ps against -181.7)
+repair_clock_nets -max_wire_length 60
+
+# the tree gives its root nets double spacing, which the router cannot meet at a clock port between pins one
+# track apart (T8: two M7 spacing markers at the hclk pin left after 64 iterations). The stub from each
+# clock port to its first buffer routes with the default rule
+foreach port {clk hclk tck} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  if {[$port_net getNonDefaultRule] ne "NULL"} {
+    puts "cts: default rule on the net of clock port $port"
+    $port_net setNonDefaultRule NULL
+  }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

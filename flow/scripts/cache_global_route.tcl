@@ -1,8 +1,8 @@
-# Global route of the top. It differs from the bank's stage in three ways, each from a run of the top:
+# Global route of the top. It differs from the bank's stage in these ways, each from a run of the top:
 # - no critical-net or resistance-aware routing, which slowed each congestion iteration to over a minute (T7);
 # - no setup repair on routed wires: repair_design alone ran 13 minutes over the 53,000 nets without a first
-#   progress line (T7), so setup repair stays with the clock tree stage;
-# - hold is repaired on the global-route parasitics written out and read back as SPEF, so that each inserted
+#   progress line (T7) when it read the router's own parasitics, so setup repair stays with the clock tree stage;
+# - slew, capacitance and hold are repaired on the global-route parasitics written out and read back as SPEF, so that each inserted
 #   buffer's nets are estimated from placement. With the router's own parasitics the resizer routes every
 #   changed net again, and T7 and T8 mended about ten of some 1,800 endpoints a minute that way.
 source [file join [file dirname [info script]] load.tcl]
@@ -13,7 +13,14 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# T8 routed with 0.25 on every layer: M2 carried 45 % of its capacity and M7 9 %, long nets into the banks ran
+# on M2 and M3 (one of 62 fF took 242 ps of wire), and the detailed router met 57,304 violations in its first
+# pass, 15,114 of them end-of-line keep-outs on M2, where the cells' pins are. M2 and M3 are left to short
+# connections and the rest goes up
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
@@ -38,6 +45,9 @@ foreach corner $::env(CORNERS) {
 }
 report_worst_slack -min -digits 1
 global_route -start_incremental
+# slew and capacitance on the routed wires: T8 repaired them only on placement estimates and signed off with
+# 1,876 pins over the slew limit, all on long routed nets
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt

@@ -11,12 +11,18 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+# M8 and M9 read 0.4 ohm a square in the sign-off's grid analysis, so each strap of 1.6 um carries 0.25 ohm/um.
+# At a pitch of 21.6 and 25 um a rail (T8) the drop reached 4.25 % with the bumps as sources, most of it in
+# spreading each bump's current along the straps to the banks; a pitch of 5.4 and 6.25 um gives four times the
+# straps. M8 and M9 carry no signals, so the denser mesh costs no routing. The M9 offset puts three straps of
+# each rail under every 16 um bump pad of the 50 um grid
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 0.5
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# wider cut pitches than pdngen's own, which break the V6 and V8 spacing rules: pdngen stacks V6 cuts 66 nm
+# apart (34 nm of space, T8: 143,356 markers) where the deck wants 45 nm of space
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
-# wider cut pitches than pdngen's own, which break the V6 and V8 spacing rules
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # bank supply pins are M6 straps, joined from the M7 straps above
@@ -61,7 +67,9 @@ if {[llength $tracks] < [llength $fill_ports]} {
 set index 0
 foreach port $fill_ports {
   set x [lindex $tracks [expr {$index * [llength $tracks] / [llength $fill_ports]}]]
-  place_pin -pin_name $port -layer M7 -location [list $x $die_height] -pin_size {0.064 0.256} \
+  # 32 nm wide: the deck forbids M7 shapes whose width is an even multiple of its minimum (T8: 358 markers
+  # on pins of 64 nm)
+  place_pin -pin_name $port -layer M7 -location [list $x $die_height] -pin_size {0.032 0.256} \
     -force_to_die_boundary
   incr index
 }

@@ -63,6 +63,35 @@ proc serpentine {flops band} {
   return $order
 }
 
+# of the serpentine's four ways through its flops (bands upward or downward, first band eastward or westward),
+# the one whose last flop lies nearest the chain's scan-out pin, since that link carries the output budget
+# (T8: scan_out[6] missed setup by 438.5 ps from a last flop 220 um from its pin)
+proc pin_centre {bterm_name} {
+  set bterm [[ord::get_db_block] findBTerm $bterm_name]
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc serpentine_to_pin {flops band bterm_name} {
+  lassign [pin_centre $bterm_name] pin_x pin_y
+  set mirrored [lmap flop $flops {list [lindex $flop 0] [expr {-[lindex $flop 1]}] [lindex $flop 2]}]
+  set best {}
+  set best_distance 0
+  foreach candidate [list [serpentine $flops $band] [serpentine $mirrored $band]] {
+    foreach order [list $candidate [lreverse $candidate]] {
+      lassign [[lindex $order end] getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set distance [expr {abs(double($x) / $dbu - $pin_x) + abs(double($y) / $dbu - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $order
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
 proc stitch {order first_net scan_out_name} {
   set net $first_net
   foreach inst $order {
@@ -111,15 +140,16 @@ foreach chain $chains {
   set bank [$block findInst u_bank[expr {$chain / 2}]]
   set bank_out [$bank findITerm "scan_out\[[expr {$chain % 2}]\]"]
   set net [net_of $bank_out "bank_scan_out\[$chain\]"]
-  set order [serpentine [lrange $core $first $last] 5.4]
+  lassign [serpentine_to_pin [lrange $core $first $last] 5.4 "scan_out\[$chain\]"] order distance
   stitch $order $net "scan_out\[$chain\]"
-  puts "scan: chain $chain holds [llength $order] top flops after the bank's"
+  puts [format "scan: chain %d holds %d top flops after the bank's, the last %.1f um from its pin" \
+    $chain [llength $order] $distance]
   incr slice
 }
 
 # one chain for the fabric clock, which must not end on a synchroniser's first stage
 set fabric_chain [expr {[llength $chains]}]
-set order [serpentine $fabric 5.4]
+lassign [serpentine_to_pin $fabric 5.4 "scan_out\[$fabric_chain\]"] order distance
 for {set turn 0} {$turn < [llength $order]} {incr turn} {
   if {![string match *stage1* [[lindex $order end] getName]]} break
   set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
