@@ -133,8 +133,44 @@ if {[catch {
   require $loop "pointer loop"
   puts $loop
 
-  set lines [path_lines $loop]
+  # the data path alone: the report's required-time section lists the capture clock's path too, and with a
+  # propagated clock the launch section begins with the clock tree, so the stages start at the launching macro
+  set arrival_at [string first "data arrival time" $loop]
+  if {$arrival_at < 0} {
+    error "flat timing: the pointer loop report has no data arrival time"
+  }
+  set lines [path_lines [string range $loop 0 $arrival_at]]
+  set start -1
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {[lindex $lines $index 3] in {fakeregfile_64x64 fakeram7_64x256}} {
+      set start $index
+      break
+    }
+  }
+  if {$start < 0} {
+    error "flat timing: the pointer loop report names no launching macro"
+  }
+  set lines [lrange $lines $start end]
   set launch [bank_of [lindex $lines 0 2]]
+  if {$launch eq "" || [bank_of [lindex $lines end 2]] eq ""} {
+    error "flat timing: the pointer loop does not run from one bank's macro to another's"
+  }
+  # clock latency at each macro: the launching macro's clock pin opens the data path, and the capturing macro's
+  # clock pin closes the required-time section, counted from the second clock edge
+  set launch_latency [lindex $lines 0 1]
+  set capture_latency ""
+  set edges [regexp -all -inline -line {^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock \S+ \((?:rise|fall) edge\)} $loop]
+  foreach line [path_lines [string range $loop $arrival_at end]] {
+    if {[lindex $line 3] in {fakeregfile_64x64 fakeram7_64x256}} {
+      if {[llength $edges] != 4} {
+        error "flat timing: expected a launch and a capture clock edge in the pointer loop report"
+      }
+      set capture_latency [expr {[lindex $line 1] - [lindex $edges 3]}]
+    }
+  }
+  if {$capture_latency eq ""} {
+    error "flat timing: the pointer loop report has no capturing macro's clock pin"
+  }
   set capture [bank_of [lindex $lines end 2]]
   set stages [dict create read 0.0 way_mux 0.0 wire 0.0 logic 0.0 drive 0.0 bank_mux 0.0]
   set side launch
@@ -176,7 +212,8 @@ if {[catch {
   }
   set setup [report_value $loop "library setup time"]
   set uncertainty [report_value $loop "clock uncertainty"]
-  set arrival [lindex $lines end 1]
+  # from the launching macro's clock pin, so that a propagated clock's latency is not counted as data delay
+  set arrival [expr {[lindex $lines end 1] - [lindex $lines 0 1]}]
   if {![regexp -line {^\s*(-?[\d.]+)\s+slack} $loop -> slack]} {
     error "flat timing: the pointer loop has no slack"
   }
@@ -196,6 +233,8 @@ if {[catch {
   puts [format "%-38s %9.1f %9d" "macro address setup" [expr {abs($setup)}] 55]
   puts [format "%-38s %9.1f %9s" "uncertainty (OCV is in the delays)" [expr {abs($uncertainty)}] "115"]
   puts [format "%-38s %9.1f %9d" "data arrival at the macro pin" $arrival 833]
+  puts [format "%-38s %9.1f" "clock latency at the launching macro" $launch_latency]
+  puts [format "%-38s %9.1f" "clock at the capturing macro, less CRPR" $capture_latency]
   puts [format "%-38s %9.1f" "slack against 1111" $slack]
 } message]} {
   puts stderr $message

@@ -6,11 +6,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# rails in the rows, M7 straps over everything, mesh on M8 and M9
+# rails in the rows, M7 straps over everything, mesh on M8 and M9. The grid was set by a trial analysis of the
+# drop with the banks' power and the bump feed points, T8's grid against this one: 4.25 % against 1.02 % (VSS)
+# and 1.12 % (VDD)
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+# M7 straps in pairs, one of each rail 96 nm apart, every 4.736 um: the bank pitch of 170.496 um is 36 such
+# periods, so a pair straddles the centre of every bank. The grid analysis draws a bank's current from the middle
+# of each of its M6 supply pins, and with straps every 5.4 um a rail (T8) that point lay up to 2.7 um of M6
+# (1.32 ohm/um) from the nearest via, which alone gave the banks 5.8 mV of drop in a trial analysis
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 4.736 -offset 4.504
 # M8 and M9 read 0.4 ohm a square in the sign-off's grid analysis, so each strap of 1.6 um carries 0.25 ohm/um.
 # At a pitch of 21.6 and 25 um a rail (T8) the drop reached 4.25 % with the bumps as sources, most of it in
 # spreading each bump's current along the straps to the banks; a pitch of 5.4 and 6.25 um gives four times the
@@ -27,7 +33,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # bank supply pins are M6 straps, joined from the M7 straps above
 define_pdn_grid -name bank -macro -cells uop_bank -voltage_domains CORE
-add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
+# cuts 80 nm apart both ways, the densest array that keeps the deck's 45 nm between V6 cuts
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
