@@ -18,7 +18,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # pass, 15,114 of them end-of-line keep-outs on M2, where the cells' pins are. M2 and M3 are left to short
 # connections and the rest goes up. A trial route from T8's tree with 0.55, 0.35, 0.25 and 0.15 left less capacity
 # in all than T8's 0.25 and was still removing overflow after 14 extra iterations and 40 minutes; these settings
-# leave more in all than T8's (10.3 against 10.1 million tracks) and less on M2 and M3
+# leave more in all than T8's (10.3 against 10.1 million in the router's resource count) and less on M2 and M3
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
