@@ -114,9 +114,9 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
-# the banks' views carry no slew limit on their inputs, so the repair left a wire into u_bank3/lk_set[4] with 441 ps
-# of slew and 146 ps of wire delay (the first tree built from T9's placement). The standard cells' own limit of 320 ps at SS
-# is set on the whole design, which binds the banks' pins too
+# the banks' views carry no slew limit on their inputs, so the repair left a wire into u_bank3/lk_set[4] with
+# 441 ps of slew and 146 ps of wire delay (the first tree built from T9's placement). The standard cells' own
+# limit of 320 ps at SS is set on the whole design, which binds the banks' pins too
 set_max_transition 320 [current_design]
 
 # the banks' input pins carry no slew limit in their views, so placement left a 200 um wire into u_bank3/lk_set[4]
