@@ -13,15 +13,12 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-# T8 routed with 0.25 on every layer: M2 carried 45 % of its capacity and M7 9 %, long nets into the banks ran
-# on M2 and M3 (one of 62 fF took 242 ps of wire), and the detailed router met 57,304 violations in its first
-# pass, 15,114 of them end-of-line keep-outs on M2, where the cells' pins are. M2 and M3 are left to short
-# connections and the rest goes up. A trial route from T8's tree with 0.55, 0.35, 0.25 and 0.15 left less capacity
-# in all than T8's 0.25 and was still removing overflow after 14 extra iterations and 40 minutes; these settings
-# leave more in all than T8's (10.3 against 10.1 million in the router's resource count) and less on M2 and M3
-set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
+# 0.25 on every layer, as T8. T8 left M2 at 45 % of its capacity and M7 at 9 %, with long nets into the banks on
+# M2 and M3; two runs that took capacity from M2 and M3 failed: 0.55, 0.35, 0.25 and 0.15 from T8's tree was
+# still removing overflow after 20 extra iterations and an hour, and 0.4, 0.3 and 0.2 from T9's tree stopped in its
+# fourth extra iteration with GRT-0229 (an edge usage of 65535 in the spine). The slew repair below buffers the
+# long nets on the router's parasitics instead
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
