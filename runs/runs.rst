@@ -34,6 +34,9 @@ F5    both      d515d46, B7 and T7            placed, flat -295.4    -121,425   
 T8    uop_cache T7 placed, bank clocks        clock tree   -211.9    -40,897    +10.1     n/a      n/a   n/a    n/a
 T8    uop_cache T7 placed, bank clocks        global route -549.9    -477,754   -141.9    0        n/a   n/a    n/a
 T8    uop_cache T7 placed, bank clocks        routed       -551.3    -632,037   -126.5    0        2     57,438 7,180.1
+T9    uop_cache 79aec03, on B7                placed       -192.1    -97,467    n/a       n/a      n/a   43,173 5,379.7
+T9    uop_cache 79aec03, on B7                clock tree   -216.5    -114,050   +10.0     n/a      n/a   48,506 6,539.4
+T9    uop_cache 79aec03, on B7                global route -1,282.5  -581,860   +0.7      0        n/a   50,293 6,767.9
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -67,6 +70,11 @@ are whole sign-off runs of the bank: S2 on B6 with the ECO database that
 had lost the router's patches, S3 and S4 on B7, S4 after the pending list
 and the record were brought up to date (SIGNOFF OPEN, setup -4.7 ps). S5 is
 the first whole sign-off run of the top, on T8 (``runs/top_backend.rst``).
+T9 rebuilds the top from its grid stage on T7's floorplan with the flow of
+79aec03: a new grid, clock wires cut at 60 um, the cells' slew limit on the
+banks' inputs and slew repair on the router's parasitics; its global-route
+row is after repair, with hold at FF. Its placed row has no hold figure,
+since the placed report stage was not run.
 
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
 `Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the
@@ -74,4 +82,4 @@ flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6, B7, S2 to S4), `Top routing and back end <top_backend.rst>`_ (T5 to
-T8).
+T9).

@@ -380,3 +380,189 @@ last flops near their pins.
 full load, 5.989 % at 1.25 times, against 3 %: fail. Its first run stopped
 on the report's figure, which signoff now gives as a record with a value
 rather than a number; ``scripts/ir_combined.tcl`` reads both forms.
+
+T9: the grid, the clock leaves and slew on routed wires
+-------------------------------------------------------
+
+T9 rebuilds the top from its grid stage on T7's floorplan and B7's views,
+with the changes that S5's misses called for. Figures are from the stage
+logs and reports named; the flow is that of 79aec03.
+
+Grid (``flow/scripts/cache_pdn.tcl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The stacked vias from the M2 rails to the M7 straps are cut at an 80 nm
+  pitch (pdngen's own put V6 cuts 66 nm apart, 34 nm of space against the
+  deck's 45: S5's 143,356 V6 markers); the bank grids' M6 to M7 arrays
+  too, at 80 nm both ways.
+- M8 and M9 straps every 5.4 and 6.25 um a rail, where T8 had 21.6 and 25.
+  Sign-off's grid analysis gives M7 to M9 0.401 ohm a square, so a 1.6 um
+  strap carries 0.25 ohm/um, and spreading each bump's current along
+  sparse straps made most of T8's drop.
+- M7 straps in pairs, one of each rail 96 nm apart, every 4.736 um. The
+  bank pitch (170.496 um) is 36 such periods, so a pair straddles the
+  centre of every bank, 0.32 um from it. The analysis draws a bank's
+  current from the middle of each of its M6 supply pins (20 a rail, full
+  width), and with T8's straps that point lay up to 2.7 um of the bank's
+  M6 (1.32 ohm/um) from the nearest via.
+- The bump feed points (``scripts/bump_sources.tcl``) are now taken on
+  every strap of the rail beneath a bump's 16 um pad (three a bump with
+  the new M9), where T8's file took the nearest strap alone.
+- The fill pins are 32 nm wide, an odd multiple of M7's minimum width
+  (S5: 358 M7.W.3 markers on pins of 64 nm).
+
+Each step was judged by a trial analysis of the static drop in OpenROAD's
+PSM on the grid stage's database, with 43 mW in each bank (its share of
+the full-load power; the top's own cells, 7 % of the power, left out) and
+the bump feed points as sources. The script is a scratch one, not kept, so
+the figures are estimates of the trend; on T8's grid it read the same
+4.25 % as S5.
+
+========================================== ========== ==========
+grid                                        VSS drop   VDD drop
+========================================== ========== ==========
+T8 (M8 21.6 um, M9 25 um a rail)            4.25 %     not run
+M8 and M9 every 5.4 and 6.25 um              1.78 %     not run
+and V6 arrays at 80 nm in the bank grids     1.64 %     not run
+and M7 straps 0.608 um wide                  1.63 %     not run
+and M9 straps 1.984 um wide                  1.59 %     not run
+M7 in pairs over the bank centres (kept)     1.02 %     1.12 %
+========================================== ========== ==========
+
+With T8's straps the worst node was each bank's own: 11.5 mV against
+5.7 mV for the worst standard cell on the denser mesh; the pairs bring
+the banks down to 7.1 mV (VSS).
+
+Placement and scan
+~~~~~~~~~~~~~~~~~~
+
+The placement stages are T7's; on T9's grid they ended at -192.1 ps and
+TNS -97.5 ns at SS (``u_fetch_queue.ready_q``, the fetch-target queue's
+ready), where a first build of T9 on a grid without the M7 pairs, stopped
+at its global route, had ended at -128.3 ps and -1.0 ns from the same
+start of -604.6 ps. The chains now end on whichever of the serpentine's
+four ways brings the last flop nearest the chain's scan-out pin; since the
+chains are slices of the spine by x and their pins sit together on the
+south edge, the last flops lie 6.3 to 474.2 um from their pins.
+
+Clock tree (``flow/scripts/cache_cts.tcl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every clock wire is cut at 60 um after the tree is built (53 buffers in
+  28 nets), as the scratch run T8c had tried.
+- The nets from the clock ports to their first buffers route with the
+  default rule, not the tree's double spacing, which the router could not
+  meet between pins one track apart (T8's two markers at ``hclk``).
+- The whole design carries the cells' slew limit of 320 ps, so that the
+  banks' inputs, whose views have none, are held to it as well: the wire
+  repair found 1,180 slew violations and 1,261 long wires and inserted
+  3,034 buffers in 1,281 nets.
+
+The banks' pins were balanced as in T8 (top registers' mean 752.2 ps at
+SS, pins 472.4 to 503.0 ps with one or two buffers each). After the tree
+and its repair: setup -216.5 ps, TNS -114.0 ns; hold met with the 10 ps
+margin, with 1,236 hold buffers.
+
+Global route (``flow/scripts/cache_global_route.tcl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T8's congestion report had M2 at 45 % of its capacity and M7 at 9 %.
+Two trials took capacity from M2 and M3 to push long nets up; neither was
+kept:
+
+- 0.55, 0.35, 0.25 and 0.15 on M2, M3, M4 and above, from T8c's tree: less
+  capacity in all than T8's flat 0.25; still removing overflow after 20
+  extra iterations and an hour, and stopped.
+- 0.4, 0.3 and 0.2, from the first T9 tree: stopped in its fourth extra
+  iteration with GRT-0229 (an edge usage of 65535, in the spine).
+
+T9 routes with T8's 0.25 on every layer: no overflow after 24 extra
+iterations, 2,260,800 um, 39 minutes. The repair now also mends slew and
+capacitance on the router's parasitics read back as SPEF, under the same
+320 ps limit, ahead of hold: 894 slew violations, 625 buffers and 290
+resized cells; 615 hold endpoints, 1,162 hold buffers.
+
+====================== ========== ============================
+GR                     T8         T9
+====================== ========== ============================
+setup before repair    -549.9     -1,282.6
+hold before repair     -181.7     -51.8 (FF)
+setup after repair     -549.9     -1,282.5, TNS -581.9 ns
+hold after repair      -141.9     +0.65 at FF, met at SS
+====================== ========== ============================
+
+Hold is mended: the clock leaves no longer run long. Setup is not, and the
+cause is in the router's detours: 135 nets of two to four pins run over
+three times their span, most of them the fill ports' nets from their
+buffers in the north edge strip to the spine (the worst 525 um of guides
+for 116 um), and T9's worst path crosses ``net19593`` (bank 2's
+``rsp_meta[27]`` towards the check stage), whose 120 um span became 94.8 fF
+on M2 to M6, 2,516 ps of slew and 840 ps of wire. The wire repair does not
+mend such nets: it chooses buffers on its own Steiner estimate of the net,
+by which the net is short, and 603 pins stay over the slew limit at the
+end of the stage (a scratch count on ``5_1_grt.odb``).
+
+The loop's stage table on routed netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` now reads the pointer loop's data path from
+the launching macro onwards, leaving out the propagated clock's tree in the
+launch section and the capture clock's path in the required section, and
+reports each macro's clock latency. On T8's and B7's final netlists
+(functional mode, SS, one run of the script):
+
+======================================= ======== ======
+stage                                   measured budget
+======================================= ======== ======
+metadata read, clock to data            239.8    240
+way mux in the launching bank           85.3     45
+wire and repeaters in the top           362.8    328
+pointer select, enable and set          285.9    135
+drive to the lk_ pins                   211.7    25
+fill and collar mux in the bank         157.1    60
+macro address setup                     50.0     55
+uncertainty (OCV is in the delays)      35.0     115
+data arrival at the macro pin           1,342.4  833
+clock latency at the launching macro    869.4
+clock at the capturing macro, less CRPR 693.4
+slack against 1111                      -478.0
+======================================= ======== ======
+
+The loop runs from bank 2's metadata macro to bank 3's. Besides the
+select, the drive into the bank and the bank's own mux, the capturing
+macro is clocked 176.0 ps before the launching one. The difference lies in
+the top's tree: bank 3's clock pin is reached at 469.6 ps (early) against
+bank 2's 617.7 ps (late); some 60 ps of that is the 5 % derates, late
+against early, on about 600 ps of tree, and the rest a slower leaf buffer
+and delay buffer on bank 2's branch once routed (101.2 and 86.7 ps
+against 63.2 and 50.0). Inside the banks the same path takes 251.7 ps late
+and 223.8 ps early, the other 27.9 ps.
+
+A trial of the fill ports' buffers in the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch run, not kept, moved each fill port's buffer after
+``buffer_ports`` into the spine straight below its pin (614 buffers) and
+took T9's placement, tree and global route again on four threads. Placed:
+-192.6 ps; after the tree -286.4 ps (``fill_valid``'s input path to the
+fill data registers). The global route did not converge: after 50 extra
+iterations, about two hours, 33 overflows remained and GRT-0116 stopped the
+stage. Its congestion report puts every overflow where the fill data nets
+come down from M7 into the spine at the middle channel between banks 1 and
+2 (x 340 to 352 um, y 188 to 191 um), with up to 32 nets on an edge of 25
+tracks. Along the banks' edges the banks' own pins (1,270 a bank) take the
+lower layers, while the channel has none, which is the likely reason that
+the nets crossing the middle banks on M7 come down there; with the buffers
+at the edge T9's own route shows the same nets wandering. Where and how the
+fill nets come down into the spine is the next change to judge at global
+route.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The detailed route of T9 (``flow/scripts/route.tcl``, eight threads) left
+68,493, 28,508, 26,213 and 7,213 violations after its first four passes,
+where T8 had 57,304, 16,874, 14,862 and 1,761: the denser grid's via
+stacks and the 3,000 more buffers leave the router less room. It had not
+finished when this record was written, so T9 has no routed row and no
+sign-off run yet; S5 on T8 remains the top's sign-off record.

@@ -14,19 +14,22 @@ AHB-Lite registers, the memory BIST sequencer and the test access port.
 The design is not signed off. The RTL is frozen at 40121d2. The bank is
 routed to GDS, and its whole sign-off run (S4 on B7) passes every check but
 setup, which it misses by 4.7 ps on eight paths from the lookup inputs. The
-top is routed (run T8): its clock tree now balances the banks' pins against
-its own registers, its global route has no overflow, and its detailed route
-ended with two spacing markers at the `hclk` pin. Its first whole sign-off
-run (S5) fails on slack, clock skew, slew, IR and two DRC rules of its grid
-and pins, and passes LVS, placement, power, the bench, gate-level
-simulation and equivalence. On extracted parasitics it misses setup by
-551.3 ps and hold by 126.5 ps, chiefly because a few long
-leaf nets of the check stage's clock tree run on M2 and M3 and clock their
-flops up to 360 ps late, and because long signal nets into the banks reach
-the same resistance (`runs/top_backend.rst`). The pointer loop misses by
-295 ps in the flat timing of both placed levels and by 592 ps on both
-routed levels. `signoff/pending` lists
-every known miss with its figure and cause.
+top was routed to GDS in run T8, whose whole sign-off run (S5) fails on
+slack, clock skew, slew, IR and two DRC rules of its grid and pins, and
+passes LVS, placement, power, the bench, gate-level simulation and
+equivalence; on extracted parasitics T8 misses setup by 551.3 ps and hold
+by 126.5 ps. Run T9 takes the top again from its grid with the changes that
+S5 called for: V6 cuts at the deck's spacing, a denser M8 and M9 mesh and
+M7 straps in pairs over every bank's centre (a trial analysis of the drop
+gave 1.02 % and 1.12 % against T8's 4.25 %, an estimate), fill pins of an
+allowed width, clock wires cut at 60 um and the cells' slew limit on the
+banks' inputs. Its global route has no overflow and its hold repair meets
+hold at FF, but setup reads -1,282.5 ps there, because the router detours
+short nets in and around the spine (`runs/top_backend.rst`);
+its detailed route had not finished when this was written. The pointer loop
+misses by 295 ps in the flat timing of both placed levels and by 478 ps on
+both routed levels. `signoff/pending` lists every known miss with its
+figure and cause.
 
 ## Targets and results
 
@@ -36,15 +39,15 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup -4.7 ps on 8 of 9,851 endpoints (`lk_en` to the metadata read enables); hold +3.2 ps | S4 on B7, d515d46 |
-| core clock, top | 1.111 ns at SS, 5 % OCV | placed: WNS -124.2 ps, TNS -4.4 ns (T7); after the clock tree -211.9 ps, TNS -40.9 ns; routed, extracted: -551.3 ps, TNS -632.0 ns; hold -126.5 ps at FF | T7, T8 (0f77564 to 85f02e8) |
-| next-line pointer loop | one cycle | flat, both levels placed: -295.4 ps (wire 339 ps against 328, select 242 against 135, drive into the bank 193 against 25, bank mux 224 against 60); flat, both levels routed: -591.5 ps worst setup in the functional mode at SS, on the loop from `u_bank2/rsp_hit` into `u_bank3`'s metadata read address (its stage table is not yet right on routed netlists) | F5 on B7 and T7; `make flat-timing` on B7 and T8 routed |
+| core clock, top | 1.111 ns at SS, 5 % OCV | T8: placed WNS -124.2 ps, TNS -4.4 ns (T7); after the clock tree -211.9 ps, TNS -40.9 ns; routed, extracted: -551.3 ps, TNS -632.0 ns; hold -126.5 ps at FF. T9: placed -192.1 ps, TNS -97.5 ns; after the tree -216.5 ps; global route -1,282.5 ps (router detours), hold met at FF and SS | T7, T8 (0f77564 to 85f02e8); T9 (79aec03) |
+| next-line pointer loop | one cycle | flat, both levels placed: -295.4 ps (wire 339 ps against 328, select 242 against 135, drive into the bank 193 against 25, bank mux 224 against 60); flat, both levels routed: -591.5 ps worst setup in the functional mode at SS (`u_bank2/rsp_hit` into `u_bank3`'s metadata read address); the loop itself -478.0 ps: 1,342.4 ps of data path against 833 (wire 362.8, select 285.9, drive 211.7, bank mux 157.1), with the capturing macro clocked 176.0 ps before the launching one | F5 on B7 and T7; `scripts/flat_timing.tcl` of 10d1115 on B7 and T8 routed |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
 | redirect latency | at most 6 cycles | 5 | testbench run redirect, 40121d2 |
 | partition utilisation | 54 % | 53.99 % at the floorplan | B7, d515d46 |
 | partition outline | 3:2, pins on the spine edge | die 160.704 x 107.460 um (17,269 um2), core 16,695 um2, 1.50:1, all 1,270 pins on one long edge | B7, d515d46 |
 | top outline | about 2.5:1 | die 693.792 x 302.940 um (210,178 um2), 2.29:1 | T7, d515d46 |
-| SLVT cells | at most 35 % at each level | bank 11.6 % routed, top 31.1 % placed | B7, T7 |
+| SLVT cells | at most 35 % at each level | bank 11.6 % routed, top 31.1 % placed (T7), 26.3 % placed (T9) | B7, T7, T9 |
 | partition size | about 21,000 cells | 16,301 synthesised, 24,568 routed (`FILL_DEPTH` 6) | B7, d515d46 |
 | top's own size | about 17,000 cells | 32,105 synthesised, 43,492 placed | T7, 40121d2 |
 | block size | about 185,000 instances | about 162,500 synthesised, about 196,500 with the top placed and the banks routed | B7, T7 |
@@ -57,12 +60,12 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | bank power | reported beside the limits | 43.0 mW for bank 0 in the full-load run, 39.2 mW of it the macros at the specification's access power (an estimate) | S4, d515d46 |
 | flops behind clock gates | at least 95 % | 97.75 % over both placed levels (bank 98.4 %, top 91.9 %) | `make check-gating` on B7 and T7 |
 | top channels | at most 10 um | 9.792 um | T7 |
-| top routing | no overflow, clean detailed route | global route: no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB) | T8 |
+| top routing | no overflow, clean detailed route | T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route not finished at this writing | T8; T9 |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced on the routed top with its routed banks (4,842 shift cycles) | `make scan-shift` on T8 and B7 routed |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the routed top with the routed bank | `make four-state`, 40121d2; `make four-state-netlist` on T8 and B7 |
 | idle power | at most 15 % of full load (standard cells) | 8.4 % (5.22 of 62.41 mW), an estimate | `make power-ratios` on T8 and B7 routed |
 | one-window power | at most 60 % of full load (standard cells) | 44.0 % (27.45 mW); total with macros 46.4 mW against 109.9 mW at full load (estimates) | `make power-ratios` on T8 and B7 routed |
-| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 5.989 % combined (top 4.246 % on VSS inside the south banks, bank 0.545 %) | `make ir-combined` on S4 and S5 |
+| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 5.989 % combined on T8 (top 4.246 % on VSS, bank 0.545 %); T9's grid in a trial analysis with the banks' power alone: 1.02 % VSS, 1.12 % VDD for the top (an estimate, not a sign-off figure) | `make ir-combined` on S4 and S5; trial on T9's grid stage |
 | sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: SIGNOFF FAIL (S5 on T8, 2 h 2 min at 6 jobs): lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement, LVS, routing, power, grid, macros, parasitics, corners, sdc, constrained, exceptions and goals pass; levels open on the bank; structure and crossings failed on configuration and pass in runs of their own since; ir (4.25 %), electrical (slew), slack (setup -551.3 ps, hold -126.5 ps), clocks (port skew) and DRC (grid vias, fill pin widths) fail, each in `signoff/pending` | S4 on B7; S5 on T8 |
 
 ## Tools
