@@ -518,7 +518,7 @@ metadata read, clock to data            239.8    240
 way mux in the launching bank           85.3     45
 wire and repeaters in the top           362.8    328
 pointer select, enable and set          285.9    135
-drive to the lk_ pins                   211.7    25
+drive to the ``lk_*`` pins              211.7    25
 fill and collar mux in the bank         157.1    60
 macro address setup                     50.0     55
 uncertainty (OCV is in the delays)      35.0     115
