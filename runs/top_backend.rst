@@ -303,7 +303,8 @@ Own checks on the routed netlists of T8 and B7:
   ``u_bank3``, the loop), hold -82.8 ps. Its stage-by-stage table of the
   loop is wrong on routed netlists: it finds no launching bank and puts
   2,249 ps in the bank's fill mux, so the loop's stages on the routed
-  design are not measured yet.
+  design were not measured in this run (the script was mended since; the
+  table on these netlists is in the T9 section below).
 - ``make scan-shift``: every one of the 17 chains shifts as traced on
   T8's final netlist with eight copies of B7's (37,973 scan flops, 4,842
   shift cycles in Icarus, about 50 minutes); pass.
