@@ -562,8 +562,11 @@ Detailed route
 ~~~~~~~~~~~~~~
 
 The detailed route of T9 (``flow/scripts/route.tcl``, eight threads) left
-68,493, 28,508, 26,213 and 7,213 violations after its first four passes,
-where T8 had 57,304, 16,874, 14,862 and 1,761: the denser grid's via
-stacks and the 3,000 more buffers leave the router less room. It had not
-finished when this record was written, so T9 has no routed row and no
-sign-off run yet; S5 on T8 remains the top's sign-off record.
+68,493, 28,508, 26,213, 7,213, 3,411, 2,100 and 1,534 violations after its
+first seven passes (3 h 10 min, peak 23.4 GB so far), where T8 had 57,304,
+16,874, 14,862, 1,761, 354, 101 and 63. Both the grid and the buffers
+changed between the two runs (a denser grid's via stacks on M2 to M6, and
+some 3,000 more buffers from the slew limit), and which of them slows the
+router was not separated. The route had not finished when this record was
+written, so T9 has no routed row and no sign-off run yet; S5 on T8 remains
+the top's sign-off record.

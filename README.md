@@ -60,7 +60,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | bank power | reported beside the limits | 43.0 mW for bank 0 in the full-load run, 39.2 mW of it the macros at the specification's access power (an estimate) | S4, d515d46 |
 | flops behind clock gates | at least 95 % | 97.75 % over both placed levels (bank 98.4 %, top 91.9 %) | `make check-gating` on B7 and T7 |
 | top channels | at most 10 um | 9.792 um | T7 |
-| top routing | no overflow, clean detailed route | T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route not finished at this writing | T8; T9 |
+| top routing | no overflow, clean detailed route | T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route not finished at this writing (1,534 violations after seven passes, 3 h 10 min) | T8; T9 |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced on the routed top with its routed banks (4,842 shift cycles) | `make scan-shift` on T8 and B7 routed |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the routed top with the routed bank | `make four-state`, 40121d2; `make four-state-netlist` on T8 and B7 |
 | idle power | at most 15 % of full load (standard cells) | 8.4 % (5.22 of 62.41 mW), an estimate | `make power-ratios` on T8 and B7 routed |
