@@ -565,8 +565,17 @@ The detailed route of T9 (``flow/scripts/route.tcl``, eight threads) left
 68,493, 28,508, 26,213, 7,213, 3,411, 2,100 and 1,534 violations after its
 first seven passes (3 h 10 min, peak 23.4 GB so far), where T8 had 57,304,
 16,874, 14,862, 1,761, 354, 101 and 63. Both the grid and the buffers
-changed between the two runs (a denser grid's via stacks on M2 to M6, and
+changed between the two runs (the grid's via stacks on M2 to M6, and
 some 3,000 more buffers from the slew limit), and which of them slows the
-router was not separated. The route had not finished when this record was
+router was not separated at first. The router's report after five passes
+(``route_drc.rpt-5.rpt``) separates them: all 2,100 markers lie in the
+spine, 1,361 of them against VDD or VSS, and 1,189 of its 1,208 M3 shorts
+are signal wires against the grid's stacked vias from the M2 rails to M7.
+The cut pitch that mended V6 had been given to the whole stack, which also
+respaced the V2 to V4 arrays (7 cuts at 80 nm where T8 had 15, 10 and 9 at
+36 to 58 nm). The grid stage now splits only the V6 cuts, into single cuts
+80 nm apart (``-split_cuts {M6 0.08}``): at the grid stage its V2 to V5 are
+T8's and its V6 cuts stand 48 nm apart (checked on the grid stage's
+database; not yet routed). The route had not finished when this record was
 written, so T9 has no routed row and no sign-off run yet; S5 on T8 remains
 the top's sign-off record.

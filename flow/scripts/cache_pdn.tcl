@@ -26,8 +26,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 0.5
 add_pdn_connect -grid top -layers {M1 M2}
 # wider cut pitches than pdngen's own, which break the V6 and V8 spacing rules: pdngen stacks V6 cuts 66 nm
-# apart (34 nm of space, T8: 143,356 markers) where the deck wants 45 nm of space
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
+# apart (34 nm of space, T8: 143,356 markers) where the deck wants 45 nm of space. Only the V6 cuts are split,
+# into single cuts 80 nm apart: a cut pitch on the whole stack (T9) also respaced V2 to V4, and 1,189 of the
+# detailed router's 1,208 M3 shorts after five passes were signal wires against those stacks
+add_pdn_connect -grid top -layers {M2 M7} -split_cuts {M6 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
