@@ -37,6 +37,7 @@ T8    uop_cache T7 placed, bank clocks        routed       -551.3    -632,037   
 T9    uop_cache 79aec03, on B7                placed       -192.1    -97,467    n/a       n/a      n/a   43,173 5,379.7
 T9    uop_cache 79aec03, on B7                clock tree   -216.5    -114,050   +10.0     n/a      n/a   48,506 6,539.4
 T9    uop_cache 79aec03, on B7                global route -1,282.5  -581,860   +0.7      0        n/a   50,293 6,767.9
+T10   uop_cache 01845e4, on B7, scratch       global route -552.9    -408,451   -9.5      0        n/a   50,402 6,781.5
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -74,7 +75,9 @@ T9 rebuilds the top from its grid stage on T7's floorplan with the flow of
 79aec03: a new grid, clock wires cut at 60 um, the cells' slew limit on the
 banks' inputs and slew repair on the router's parasitics; its global-route
 row is after repair, with hold at FF. Its placed row has no hold figure,
-since the placed report stage was not run.
+since the placed report stage was not run. T10 is the flow of 01845e4
+(the grid's V6 cuts split alone) taken from the grid stage to global route
+in a scratch folder; its placement and tree equal T9's.
 
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
 `Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the

@@ -579,3 +579,18 @@ T8's and its V6 cuts stand 48 nm apart (checked on the grid stage's
 database; not yet routed). The route had not finished when this record was
 written, so T9 has no routed row and no sign-off run yet; S5 on T8 remains
 the top's sign-off record.
+
+T10: the split V6 cuts, to global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the grid stage of 01845e4 (V6 cuts split alone, V2 to V5 as T8's),
+the top was taken from its grid stage to global route again in a scratch
+folder on eight threads, while T9's detailed route was stopped at its
+eleventh pass. Placement and tree came out as T9's (-192.1 and -216.5 ps).
+Global route: no overflow after 22 extra iterations (2,267,064 um, 41
+minutes); before repair setup -904.4 ps and hold -28.4 ps at FF, against
+T9's -1,282.6 and -51.8; the repair mended 946 slew violations (664
+buffers, 292 resized cells) and 861 hold endpoints (1,232 buffers), and
+left setup at -552.9 ps (TNS -408.5 ns) and hold at -4.3 ps at SS and
+-9.5 ps at FF. It was not detailed-routed; its detours were not counted.
+
