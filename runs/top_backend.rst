@@ -576,17 +576,18 @@ respaced the V2 to V4 arrays (7 cuts at 80 nm where T8 had 15, 10 and 9 at
 36 to 58 nm). The grid stage now splits only the V6 cuts, into single cuts
 80 nm apart (``-split_cuts {M6 0.08}``): at the grid stage its V2 to V5 are
 T8's and its V6 cuts stand 48 nm apart (checked on the grid stage's
-database; not yet routed). The route had not finished when this record was
-written, so T9 has no routed row and no sign-off run yet; S5 on T8 remains
-the top's sign-off record.
+database; not yet routed). T9's route was stopped in its twelfth pass, with
+955 and 722 violations after the tenth and eleventh, once the grid had
+changed for the next run, so T9 has no routed row and no sign-off run; S5
+on T8 remains the top's sign-off record.
 
 T10: the split V6 cuts, to global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the grid stage of 01845e4 (V6 cuts split alone, V2 to V5 as T8's),
 the top was taken from its grid stage to global route again in a scratch
-folder on eight threads, while T9's detailed route was stopped at its
-eleventh pass. Placement and tree came out as T9's (-192.1 and -216.5 ps).
+folder on eight threads, after T9's detailed route was stopped in its
+twelfth pass. Placement and tree came out as T9's (-192.1 and -216.5 ps).
 Global route: no overflow after 22 extra iterations (2,267,064 um, 41
 minutes); before repair setup -904.4 ps and hold -28.4 ps at FF, against
 T9's -1,282.6 and -51.8; the repair mended 946 slew violations (664

@@ -26,7 +26,10 @@ allowed width, clock wires cut at 60 um and the cells' slew limit on the
 banks' inputs. Its global route has no overflow and its hold repair meets
 hold at FF, but setup reads -1,282.5 ps there, because the router detours
 short nets in and around the spine (`runs/top_backend.rst`);
-its detailed route had not finished when this was written. The pointer loop
+its detailed route met M3 shorts against the grid's respaced via stacks
+and was stopped. T10 splits only the V6 cuts and reaches global route with
+no overflow and -552.9 ps of setup after repair (a scratch run, not yet
+detailed-routed). The pointer loop
 misses by 295 ps in the flat timing of both placed levels and by 478 ps on
 both routed levels. `signoff/pending` lists every known miss with its
 figure and cause.
@@ -39,7 +42,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup -4.7 ps on 8 of 9,851 endpoints (`lk_en` to the metadata read enables); hold +3.2 ps | S4 on B7, d515d46 |
-| core clock, top | 1.111 ns at SS, 5 % OCV | T8: placed WNS -124.2 ps, TNS -4.4 ns (T7); after the clock tree -211.9 ps, TNS -40.9 ns; routed, extracted: -551.3 ps, TNS -632.0 ns; hold -126.5 ps at FF. T9: placed -192.1 ps, TNS -97.5 ns; after the tree -216.5 ps; global route -1,282.5 ps (router detours), hold met at FF and SS | T7, T8 (0f77564 to 85f02e8); T9 (79aec03) |
+| core clock, top | 1.111 ns at SS, 5 % OCV | T8: placed WNS -124.2 ps, TNS -4.4 ns (T7); after the clock tree -211.9 ps, TNS -40.9 ns; routed, extracted: -551.3 ps, TNS -632.0 ns; hold -126.5 ps at FF. T9: placed -192.1 ps, TNS -97.5 ns; after the tree -216.5 ps; global route -1,282.5 ps (router detours), hold met at FF and SS | T7, T8 (0f77564 to 85f02e8); T9 (79aec03), T10 (01845e4) |
 | next-line pointer loop | one cycle | flat, both levels placed: -295.4 ps (wire 339 ps against 328, select 242 against 135, drive into the bank 193 against 25, bank mux 224 against 60); flat, both levels routed: -591.5 ps worst setup in the functional mode at SS (`u_bank2/rsp_hit` into `u_bank3`'s metadata read address); the loop itself -478.0 ps: 1,342.4 ps of data path against 833 (wire 362.8, select 285.9, drive 211.7, bank mux 157.1), with the capturing macro clocked 176.0 ps before the launching one | F5 on B7 and T7; `scripts/flat_timing.tcl` of 10d1115 on B7 and T8 routed |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
@@ -60,7 +63,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | bank power | reported beside the limits | 43.0 mW for bank 0 in the full-load run, 39.2 mW of it the macros at the specification's access power (an estimate) | S4, d515d46 |
 | flops behind clock gates | at least 95 % | 97.75 % over both placed levels (bank 98.4 %, top 91.9 %) | `make check-gating` on B7 and T7 |
 | top channels | at most 10 um | 9.792 um | T7 |
-| top routing | no overflow, clean detailed route | T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route not finished at this writing (1,534 violations after seven passes, 3 h 10 min) | T8; T9 |
+| top routing | no overflow, clean detailed route | T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route stopped in its twelfth pass (722 violations after eleven) once the grid changed. T10 (split V6 cuts, scratch): global route no overflow, setup -552.9 ps after repair | T8; T9 |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced on the routed top with its routed banks (4,842 shift cycles) | `make scan-shift` on T8 and B7 routed |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the routed top with the routed bank | `make four-state`, 40121d2; `make four-state-netlist` on T8 and B7 |
 | idle power | at most 15 % of full load (standard cells) | 8.4 % (5.22 of 62.41 mW), an estimate | `make power-ratios` on T8 and B7 routed |
