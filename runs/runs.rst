@@ -38,6 +38,10 @@ T9    uop_cache 79aec03, on B7                placed       -192.1    -97,467    
 T9    uop_cache 79aec03, on B7                clock tree   -216.5    -114,050   +10.0     n/a      n/a   48,506 6,539.4
 T9    uop_cache 79aec03, on B7                global route -1,282.5  -581,860   +0.7      0        n/a   50,293 6,767.9
 T10   uop_cache 01845e4, on B7, scratch       global route -552.9    -408,451   -9.5      0        n/a   50,402 6,781.5
+T11   uop_cache T10's tree, M8 as top layer   global route -1,822.5  -723,004   -15.8     0        n/a   n/a    n/a
+T12a  uop_cache 01845e4, density 0.35         placed       -158.9    -3,121     n/a       n/a      n/a   44,052 5,571.2
+T12a  uop_cache 01845e4, density 0.35         clock tree   -263.2    -115,489   +10.0     n/a      n/a   49,190 6,675.8
+T12a  uop_cache 01845e4, density 0.35         global route -682.1    -522,318   +8.9      0        n/a   52,057 6,971.2
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -77,7 +81,12 @@ banks' inputs and slew repair on the router's parasitics; its global-route
 row is after repair, with hold at FF. Its placed row has no hold figure,
 since the placed report stage was not run. T10 is the flow of 01845e4
 (the grid's V6 cuts split alone) taken from the grid stage to global route
-in a scratch folder; its placement and tree equal T9's.
+in a scratch folder; its placement and tree equal T9's. T11 is a trial,
+not kept, of T10's tree through a global route that was given M8 as its
+top layer with M8 blocked over the whole die, so that M7 is open over the
+banks (``runs/top_backend.rst``). T12a is the flow of 01845e4 from the
+scan stage with a placement density of 0.35 in place of 0.60, in a scratch
+folder on three threads.
 
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
 `Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the
@@ -85,4 +94,4 @@ flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6, B7, S2 to S4), `Top routing and back end <top_backend.rst>`_ (T5 to
-T9).
+T12).

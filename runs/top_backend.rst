@@ -595,3 +595,51 @@ buffers, 292 resized cells) and 861 hold endpoints (1,232 buffers), and
 left setup at -552.9 ps (TNS -408.5 ns) and hold at -4.3 ps at SS and
 -9.5 ps at FF. It was not detailed-routed; its detours were not counted.
 
+
+T11: a trial of M7 over the banks in the global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A demand map drawn from T10's route guides (a scratch script counting
+guide boxes per routing tile and layer, not kept) shows no guide on any
+layer over any bank, M7 included, while the channels between the banks
+carry M3, M5 and M7 wires from edge to spine. T10's fill data nets leave
+their buffers at the north edge and run along the edge strip to a channel
+and down it (``net22184``: buffer and register 113 um apart, 77.1 fF,
+1,788 ps of slew, 599 ps of wire at SS). The router gives the top routing
+layer no capacity over a block whose obstructions reach the layer below it:
+in probes of 200 such nets on T10's tree alone (two threads, a few seconds
+each), none crossed a bank with M7 as the top layer, with or without the
+top's M7 straps, and 97 guide segments ran on M7 over the banks with M8 as
+the top layer, also when M8 was blocked over the whole die (no M8 guide).
+The earlier trial of the fill buffers in the spine is explained by the same
+rule: with M7 closed over the banks, its fill nets could only come down
+through the channels.
+
+T11 took T10's tree through the global route stage (four threads) with M8
+as the router's top layer and a routing blockage on M8 over the die, so that
+signals still route on M2 to M7. M7 over the banks was then used (133,839
+units of demand against T10's 99,724), but the route converged only after
+32 extra iterations (63 minutes), its wire grew to 2,306,978 um, 201 nets of
+two to four pins were routed over three times their span (T10: 121, a
+scratch count on each route's guides), and setup read -1,871.6 ps before
+repair and -1,822.5 ps (TNS -723.0 ns) after it, hold -15.8 ps at FF. The
+worst path leaves ``u_bank2/rsp_meta[15]`` on a net to a buffer 6 um away
+in the channel's mouth, routed 632 um on M2 and M3 (106.6 fF, 3,443 ps of
+slew). The demand map of both routes puts the most demand on M2 to M5 in
+the spine along the banks' pin rows, where 1,270 pins a bank meet the
+spine's logic: there the detours begin, with or without M7 over the banks.
+The change was not kept. The next trials spread the spine's logic at
+placement (``runs/runs.rst``, T12).
+
+T10's detailed route
+~~~~~~~~~~~~~~~~~~~~
+
+T10's databases were taken into the build folder and its detailed route
+started from them (``flow/scripts/route.tcl``, eight threads, the flow of
+01845e4). It left 76,568, 35,898 and 31,847 violations after its first
+three passes (40.7, 52.5 and 44.3 minutes; peak 23.8 GB), where T9 had
+68,493, 28,508 and 26,213 and T8 57,304, 16,874 and 14,862. It was stopped
+30 % into its fourth pass (25,547), since at that rate neither the route
+nor a sign-off run of it could end within the session, and the placement
+was changing for the next run. The router writes its marker report every
+fifth pass, so this run left none to read.

@@ -4,10 +4,14 @@ design = "design.json"
 # tool's time-out is stretched
 patience = 4
 
+# the top's build folder; -D top_build=DIR judges a layout built elsewhere, such as a trial of one stage
+[vars]
+top_build = "build/cache"
+
 [files]
 synth = "build/cache/1_synth.v"
-odb = "build/cache/6_final.odb"
-gds = "build/cache/6_final.gds"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
