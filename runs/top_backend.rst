@@ -643,3 +643,48 @@ three passes (40.7, 52.5 and 44.3 minutes; peak 23.8 GB), where T9 had
 nor a sign-off run of it could end within the session, and the placement
 was changing for the next run. The router writes its marker report every
 fifth pass, so this run left none to read.
+
+T12a: the spine's logic spread at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demand map of T10's route, cut to the spine, is hottest on M2 to M4 in
+three clusters of logic and along the north banks' pin row: at x 180 to
+250 um the check stage and the response crossbar (1,796 and 796 cells of a
+window of 70 by 30 um), at x 550 to 690 um the check stage and the
+alignment crossbar (5,394 and 5,195 cells), at x 50 to 110 um top-level
+logic and the fetch-target queue, and in the 6 um strip below the north
+banks' pins 1,467 repair buffers, 1,442 top-level cells and 475 cells of
+the fill distribution (counts of T10's placed database in those windows, a
+scratch script). Across the spine, the horizontal guides that cut a
+vertical line reach 2,766 at x = 240 um, against 3,596 tracks on M2, M4
+and M6 at the router's 0.25 adjustment (77 %), so the spine carries its
+wires on average and the detours start in the clusters, where the placer
+packs cells to its target density of 0.60 while standard cells cover 10
+to 13 % of the spine as a whole (placed and after global route).
+
+T12a placed the top again from its scan stage with a target density of
+0.35 (scratch folder, three threads; the flow of 01845e4 otherwise).
+Placed: -158.9 ps and -3.1 ns of TNS after repair (T9: -192.1 ps and -97.5
+ns), 44,052 cells; after the tree -263.2 ps and -115.5 ns (T9: -216.5 and
+-114.0). Global route: no overflow in 27.7 minutes (T10: 41), 2,170,755 um
+(-4.2 %), 95 short nets over three times their span (T10: 121); before
+repair setup -685.9 ps (T10: -904.4) and hold -59.6 ps at FF; after repair
+setup -682.1 ps (TNS -522.3 ns; T10: -552.9 and -408.5) and hold met at
+both corners (+8.9 ps at FF, +22.3 at SS). Its worst path is the fill
+valid input's enable tree into the fill data registers, on a 61.3 fF net
+with 1,021 ps of slew that the repair left. The lower density shortens the
+route and speeds the router, and the placed timing is better, but the slack
+after the global route is not, so the density stays at 0.60 until a route
+decides between them.
+
+T13: the router's critical-net mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route stage was run again on T10's tree (T13a) and on T12a's
+tree (T13b) with ``-critical_nets_percentage 10`` added to the main route
+(four threads each, scratch folders). T13b's route equals T12a's to the
+micron (2,170,755 um) and its slacks before and after repair are T12a's;
+T13a's slacks before repair equal T10's (-904.4 ps and -28.4 ps at FF),
+and it was stopped there. The mode changed no route on this design and
+only slowed the router (30.6 minutes against 27.7 for T12a's tree). It is
+not kept.

@@ -28,8 +28,15 @@ hold at FF, but setup reads -1,282.5 ps there, because the router detours
 short nets in and around the spine (`runs/top_backend.rst`);
 its detailed route met M3 shorts against the grid's respaced via stacks
 and was stopped. T10 splits only the V6 cuts and reaches global route with
-no overflow and -552.9 ps of setup after repair (a scratch run, not yet
-detailed-routed). The pointer loop
+no overflow and -552.9 ps of setup after repair; its detailed route left
+31,847 violations after three passes (2 h 18 min) and was stopped, so the
+new grid has no routed layout and no whole sign-off run yet. Three trials
+at global route did not beat T10's slack after repair: M7 opened over the
+banks (T11), a placement density of 0.35 (T12a, which shortens the route
+and improves the placed timing) and the router's critical-net mode (T13,
+which changed no route). The
+detours start in the spine's logic clusters and along the north banks' pin
+row (`runs/top_backend.rst`). The pointer loop
 misses by 295 ps in the flat timing of both placed levels and by 478 ps on
 both routed levels. `signoff/pending` lists every known miss with its
 figure and cause.
