@@ -108,7 +108,7 @@ cache-floorplan: $(CACHE)/2_5_scan.odb
 $(CACHE)/2_1_floorplan.odb: $(CACHE)/1_synth.v flow/scripts/cache_floorplan.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_stage,cache_floorplan)
 
-$(CACHE)/2_4_pdn.odb: $(CACHE)/2_1_floorplan.odb flow/scripts/cache_pdn.tcl $(CACHE_STAGE_DEPS)
+$(CACHE)/2_4_pdn.odb: $(CACHE)/2_1_floorplan.odb flow/scripts/cache_pdn.tcl flow/scripts/merge_stack_m6.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_stage,cache_pdn)
 
 $(CACHE)/2_5_scan.odb: $(CACHE)/2_4_pdn.odb flow/scripts/cache_scan.tcl $(CACHE_STAGE_DEPS)

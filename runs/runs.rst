@@ -86,7 +86,9 @@ not kept, of T10's tree through a global route that was given M8 as its
 top layer with M8 blocked over the whole die, so that M7 is open over the
 banks (``runs/top_backend.rst``). T12a is the flow of 01845e4 from the
 scan stage with a placement density of 0.35 in place of 0.60, in a scratch
-folder on three threads.
+folder on three threads. T13a and T13b repeat the global route stage on
+T10's and T12a's trees with the router's critical-net mode; their routes
+and slacks equal T10's and T12a's, so they have no rows.
 
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
 `Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the
@@ -94,4 +96,4 @@ flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6, B7, S2 to S4), `Top routing and back end <top_backend.rst>`_ (T5 to
-T12).
+T13).

@@ -688,3 +688,26 @@ T13a's slacks before repair equal T10's (-904.4 ps and -28.4 ps at FF),
 and it was stopped there. The mode changed no route on this design and
 only slowed the router (30.6 minutes against 27.7 for T12a's tree). It is
 not kept.
+
+G10 and G11: sign-off checks of the new grid before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the new grid has no routed layout, T10's global-route database was
+given fill and streamed to GDS with the routed bank's GDS merged in (the
+finishing stage's database part and the flow's GDS merge, in a scratch
+folder; its extraction stops, there being no wires), and signoff was run on
+it with ``-D top_build=`` naming that folder (run G10). Its grid check
+passes (7 of 7: every supply net fed, nothing cut off). Its ir and power
+checks stop with an error, since the sign-off extraction finds no routed
+net, so the drop of the new grid at sign-off remains unmeasured. Its drc
+check (66 minutes on six jobs; the deck ran on 434 of the die's 2,170
+windows) finds no V6.S.1-2-3 and no M7.W.3 marker, where S5 on T8 had
+143,356 and 358, and reports a rule that S5 did not: 76,612 M6.S.2 markers
+(40 nm between M6 shapes), all in the grid's rail-to-M7 stacks. There
+pdngen draws each split V6 cut's M6 enclosure as a piece of its own,
+70 nm wide, beside the V5 via's piece, 10 to 26 nm apart (read from the
+grid stage's database at x 687.4 um, y 210.06 um, one of the markers). The
+grid stage now adds one M6 rectangle of the net over each row of such
+pieces closer than 40 nm (``flow/scripts/merge_stack_m6.tcl``; 48,833
+rectangles on T10's grid). G11 is G10 with that change applied to the same
+database.

@@ -39,6 +39,8 @@ define_pdn_grid -name bank -macro -cells uop_bank -voltage_domains CORE
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
+source $::env(PROJECT_DIR)/flow/scripts/merge_stack_m6.tcl
+puts "pdn: [merge_stack_m6 [ord::get_db_block]] M6 bars over the split V6 cuts' pieces"
 
 # fill pins move onto M7 tracks in the gaps between the M7 straps over the middle banks, so each drops straight
 # to the spine. the global route tiles beside a strap have no M7 capacity, and over a bank no horizontal layer

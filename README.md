@@ -49,7 +49,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup -4.7 ps on 8 of 9,851 endpoints (`lk_en` to the metadata read enables); hold +3.2 ps | S4 on B7, d515d46 |
-| core clock, top | 1.111 ns at SS, 5 % OCV | T8: placed WNS -124.2 ps, TNS -4.4 ns (T7); after the clock tree -211.9 ps, TNS -40.9 ns; routed, extracted: -551.3 ps, TNS -632.0 ns; hold -126.5 ps at FF. T9: placed -192.1 ps, TNS -97.5 ns; after the tree -216.5 ps; global route -1,282.5 ps (router detours), hold met at FF and SS | T7, T8 (0f77564 to 85f02e8); T9 (79aec03), T10 (01845e4) |
+| core clock, top | 1.111 ns at SS, 5 % OCV | T8: placed WNS -124.2 ps, TNS -4.4 ns (T7); after the clock tree -211.9 ps, TNS -40.9 ns; routed, extracted: -551.3 ps, TNS -632.0 ns; hold -126.5 ps at FF. T9: placed -192.1 ps, TNS -97.5 ns; after the tree -216.5 ps; global route -1,282.5 ps (router detours), hold met at FF and SS. T10: global route -552.9 ps after repair, hold -9.5 ps at FF. T12a (density 0.35): placed -158.9 ps, TNS -3.1 ns; global route -682.1 ps, hold met | T7, T8 (0f77564 to 85f02e8); T9 (79aec03), T10 and T12a (01845e4) |
 | next-line pointer loop | one cycle | flat, both levels placed: -295.4 ps (wire 339 ps against 328, select 242 against 135, drive into the bank 193 against 25, bank mux 224 against 60); flat, both levels routed: -591.5 ps worst setup in the functional mode at SS (`u_bank2/rsp_hit` into `u_bank3`'s metadata read address); the loop itself -478.0 ps: 1,342.4 ps of data path against 833 (wire 362.8, select 285.9, drive 211.7, bank mux 157.1), with the capturing macro clocked 176.0 ps before the launching one | F5 on B7 and T7; `scripts/flat_timing.tcl` of 10d1115 on B7 and T8 routed |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
@@ -70,12 +70,12 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | bank power | reported beside the limits | 43.0 mW for bank 0 in the full-load run, 39.2 mW of it the macros at the specification's access power (an estimate) | S4, d515d46 |
 | flops behind clock gates | at least 95 % | 97.75 % over both placed levels (bank 98.4 %, top 91.9 %) | `make check-gating` on B7 and T7 |
 | top channels | at most 10 um | 9.792 um | T7 |
-| top routing | no overflow, clean detailed route | T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route stopped in its twelfth pass (722 violations after eleven) once the grid changed. T10 (split V6 cuts, scratch): global route no overflow, setup -552.9 ps after repair | T8; T9 |
+| top routing | no overflow, clean detailed route | T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route stopped in its twelfth pass (722 violations after eleven) once the grid changed. T10 (split V6 cuts): global route no overflow, setup -552.9 ps after repair; detailed route 76,568, 35,898 and 31,847 violations after three passes (2 h 18 min), stopped. Trials at global route: M7 opened over the banks (T11, -1,822.5 ps), density 0.35 (T12a, 2,170,755 um in 27.7 min, -682.1 ps), critical-net mode (T13, no route changed) | T8; T9; T10 to T13 (01845e4) |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced on the routed top with its routed banks (4,842 shift cycles) | `make scan-shift` on T8 and B7 routed |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the routed top with the routed bank | `make four-state`, 40121d2; `make four-state-netlist` on T8 and B7 |
 | idle power | at most 15 % of full load (standard cells) | 8.4 % (5.22 of 62.41 mW), an estimate | `make power-ratios` on T8 and B7 routed |
 | one-window power | at most 60 % of full load (standard cells) | 44.0 % (27.45 mW); total with macros 46.4 mW against 109.9 mW at full load (estimates) | `make power-ratios` on T8 and B7 routed |
-| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 5.989 % combined on T8 (top 4.246 % on VSS, bank 0.545 %); T9's grid in a trial analysis with the banks' power alone: 1.02 % VSS, 1.12 % VDD for the top (an estimate, not a sign-off figure) | `make ir-combined` on S4 and S5; trial on T9's grid stage |
+| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 5.989 % combined on T8 (top 4.246 % on VSS, bank 0.545 %); T9's grid in a trial analysis with the banks' power alone: 1.02 % VSS, 1.12 % VDD for the top (an estimate, not a sign-off figure); signoff's ir check stops on the new grid before routing (G10: its extraction finds no routed net) | `make ir-combined` on S4 and S5; trial on T9's grid stage; G10 on T10 |
 | sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: SIGNOFF FAIL (S5 on T8, 2 h 2 min at 6 jobs): lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement, LVS, routing, power, grid, macros, parasitics, corners, sdc, constrained, exceptions and goals pass; levels open on the bank; structure and crossings failed on configuration and pass in runs of their own since; ir (4.25 %), electrical (slew), slack (setup -551.3 ps, hold -126.5 ps), clocks (port skew) and DRC (grid vias, fill pin widths) fail, each in `signoff/pending` | S4 on B7; S5 on T8 |
 
 ## Tools
