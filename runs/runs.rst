@@ -89,6 +89,10 @@ scan stage with a placement density of 0.35 in place of 0.60, in a scratch
 folder on three threads. T13a and T13b repeat the global route stage on
 T10's and T12a's trees with the router's critical-net mode; their routes
 and slacks equal T10's and T12a's, so they have no rows.
+G10 and G11 are signoff's grid, ir, power and drc checks on T10's
+global-route database with fill and GDS, without and with the via stacks'
+M6 pieces merged; they have no rows, being no flow runs
+(``runs/top_backend.rst``).
 
 Records: `Bank pointer-loop outputs <bank_loop_outputs.rst>`_ (B1 to B4),
 `Fill buffer depth <fill_depth.rst>`_ (B2, B3), `Top placement and the

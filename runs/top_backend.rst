@@ -711,3 +711,11 @@ grid stage now adds one M6 rectangle of the net over each row of such
 pieces closer than 40 nm (``flow/scripts/merge_stack_m6.tcl``; 48,833
 rectangles on T10's grid). G11 is G10 with that change applied to the same
 database.
+
+G11's drc check (47 minutes on eight jobs, the same 434 windows) finds no
+M6.S.2, V6.S.1-2-3 or M7.W.3 marker; beside the rules that stock blocks
+break too, which signoff does not judge (868,375 markers in 18 rules,
+against G10's 906,663 in 19), it fails only on the two pending rows under
+which nothing failed any more, which are removed. Both runs judge the grid,
+pins, cells and fill of an unrouted top: the routed layout's signal wires
+are not in them, and its whole drc check is still to be run.

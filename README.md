@@ -30,7 +30,9 @@ its detailed route met M3 shorts against the grid's respaced via stacks
 and was stopped. T10 splits only the V6 cuts and reaches global route with
 no overflow and -552.9 ps of setup after repair; its detailed route left
 31,847 violations after three passes (2 h 18 min) and was stopped, so the
-new grid has no routed layout and no whole sign-off run yet. Three trials
+new grid has no routed layout and no whole sign-off run yet; signoff's
+grid and DRC checks on its unrouted layout (G10, G11) find none of S5's
+grid markers once the via stacks' M6 pieces are merged. Three trials
 at global route did not beat T10's slack after repair: M7 opened over the
 banks (T11), a placement density of 0.35 (T12a, which shortens the route
 and improves the placed timing) and the router's critical-net mode (T13,
@@ -76,7 +78,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | idle power | at most 15 % of full load (standard cells) | 8.4 % (5.22 of 62.41 mW), an estimate | `make power-ratios` on T8 and B7 routed |
 | one-window power | at most 60 % of full load (standard cells) | 44.0 % (27.45 mW); total with macros 46.4 mW against 109.9 mW at full load (estimates) | `make power-ratios` on T8 and B7 routed |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 5.989 % combined on T8 (top 4.246 % on VSS, bank 0.545 %); T9's grid in a trial analysis with the banks' power alone: 1.02 % VSS, 1.12 % VDD for the top (an estimate, not a sign-off figure); signoff's ir check stops on the new grid before routing (G10: its extraction finds no routed net) | `make ir-combined` on S4 and S5; trial on T9's grid stage; G10 on T10 |
-| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: SIGNOFF FAIL (S5 on T8, 2 h 2 min at 6 jobs): lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement, LVS, routing, power, grid, macros, parasitics, corners, sdc, constrained, exceptions and goals pass; levels open on the bank; structure and crossings failed on configuration and pass in runs of their own since; ir (4.25 %), electrical (slew), slack (setup -551.3 ps, hold -126.5 ps), clocks (port skew) and DRC (grid vias, fill pin widths) fail, each in `signoff/pending` | S4 on B7; S5 on T8 |
+| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, setup only (S4); top: SIGNOFF FAIL (S5 on T8, 2 h 2 min at 6 jobs): lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement, LVS, routing, power, grid, macros, parasitics, corners, sdc, constrained, exceptions and goals pass; levels open on the bank; structure and crossings failed on configuration and pass in runs of their own since; ir (4.25 %), electrical (slew), slack (setup -551.3 ps, hold -126.5 ps), clocks (port skew) and DRC (grid vias, fill pin widths) fail, each in `signoff/pending`. On the new grid before routing (T10's global-route database with fill, G10 and G11): grid passes; DRC on 434 of 2,170 windows finds none of S5's V6 and M7.W.3 markers, and G10's 76,612 M6.S.2 markers between the split V6 cuts' pieces are gone in G11 with the pieces merged; ir stops there, having no routed net to extract | S4 on B7; S5 on T8; G10, G11 on T10 (01845e4, d0fa658) |
 
 ## Tools
 
