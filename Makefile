@@ -125,7 +125,7 @@ $(CACHE)/3_1_global.odb: $(CACHE)/2_5_scan.odb flow/scripts/cache_global_place.t
 $(CACHE)/3_2_stitch.odb: $(CACHE)/3_1_global.odb flow/scripts/cache_stitch.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_stage,cache_stitch)
 
-$(CACHE)/3_4_place.odb: $(CACHE)/3_2_stitch.odb flow/scripts/cache_repair.tcl flow/scripts/strip_cells.tcl $(CACHE_STAGE_DEPS)
+$(CACHE)/3_4_place.odb: $(CACHE)/3_2_stitch.odb flow/scripts/cache_repair.tcl flow/scripts/strip_cells.tcl flow/scripts/cell_padding.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_stage,cache_repair)
 
 $(CACHE)/3_5_report.done: $(CACHE)/3_4_place.odb flow/scripts/cache_report.tcl $(CACHE_STAGE_DEPS)

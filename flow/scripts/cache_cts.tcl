@@ -1,5 +1,7 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 load_stage $::env(BUILD_DIR)/3_4_place.odb
+source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
+pad_unit_cells u_issue 1
 
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports

@@ -7,6 +7,8 @@
 #   changed net again, and T7 and T8 mended about ten of some 1,800 endpoints a minute that way.
 source [file join [file dirname [info script]] load.tcl]
 load_stage $::env(BUILD_DIR)/4_1_cts.odb
+source [file join [file dirname [info script]] cell_padding.tcl]
+pad_unit_cells u_issue 1
 set_propagated_clock [all_clocks]
 
 set reports $::env(BUILD_DIR)/reports

@@ -1,6 +1,8 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/strip_cells.tcl
 load_stage $::env(BUILD_DIR)/3_2_stitch.odb
+source $::env(PROJECT_DIR)/flow/scripts/cell_padding.tcl
+pad_unit_cells u_issue 1
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -41,6 +43,9 @@ detailed_placement -max_displacement {100 130}
 optimize_mirroring
 unblock_strips $strip_blockages
 hold_port_buffers PLACED
+# buffer_ports leaves each port buffer where its pin is, off the site grid, and being held it was not legalised
+# above (the first build of the flow of 44f0285 failed check_placement on the 685 port buffers' site alignment)
+detailed_placement -max_displacement {100 130}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -9,10 +9,14 @@ file mkdir $reports
 check_antennas -report_file $reports/route_antennas_before.rpt
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set end_iter 64
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set end_iter $::env(ROUTE_END_ITER)
+}
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -output_maze $reports/route_maze.log \
-  -droute_end_iter 64 \
+  -droute_end_iter $end_iter \
   -drc_report_iter_step 5 \
   -verbose 1
 

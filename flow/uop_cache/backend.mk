@@ -10,19 +10,22 @@ cache_backend_stage = $(CACHE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/script
 # clock tree
 cache-cts: $(CACHE)/4_1_cts.odb
 
-$(CACHE)/4_1_cts.odb: $(CACHE)/3_4_place.odb flow/scripts/cache_cts.tcl flow/scripts/balance_port_clocks.tcl $(CACHE_STAGE_DEPS)
+$(CACHE)/4_1_cts.odb: $(CACHE)/3_4_place.odb flow/scripts/cache_cts.tcl flow/scripts/cell_padding.tcl flow/scripts/balance_port_clocks.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_backend_stage,cache_cts)
 
 # routing
 cache-route: $(CACHE)/5_2_route.odb
 
-$(CACHE)/5_1_grt.odb: $(CACHE)/4_1_cts.odb flow/scripts/cache_global_route.tcl flow/scripts/move_strip_hold_buffers.tcl $(CACHE_STAGE_DEPS)
+$(CACHE)/5_1_grt.odb: $(CACHE)/4_1_cts.odb flow/scripts/cache_global_route.tcl flow/scripts/cell_padding.tcl flow/scripts/move_strip_hold_buffers.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_backend_stage,cache_global_route)
 
 # the detailed route on twelve threads: on eight it took 2 h 45 min on T8 and over 2 h for three passes on T10,
-# and it runs alone, the bank being routed before it
+# and it runs alone, the bank being routed before it. It ends after ten passes, so that a route which stalls is
+# still written and its markers are counted by sign-off: T14 was clean after nine, while T19 held at 73 markers
+# from its tenth pass with each further pass taking half an hour to an hour on one thread
 $(CACHE)/5_2_route.odb: $(CACHE)/5_1_grt.odb flow/scripts/route.tcl $(CACHE_STAGE_DEPS)
-	$(CACHE_BACKEND_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/scripts/route.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
+	$(CACHE_BACKEND_ORFS) NUM_CORES=12 ROUTE_END_ITER=10 run RUN_SCRIPT=$(CURDIR)/flow/scripts/route.tcl \
+	  RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 # fill, final database, netlist and parasitics
 cache-final: $(CACHE)/6_final.odb
