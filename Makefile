@@ -255,10 +255,12 @@ flat-timing-fault:
 	grep -q "cannot read FLAT_TOP_SPEF" $(FLAT_ROUTED)/fault.rpt
 
 # modules changed after the RTL freeze with their function kept, each proven equal to its frozen copy, and the
-# proof seen to fail on a frozen copy with its ready threshold moved
+# proof seen to fail on a frozen fetch-target queue with its ready threshold moved and on a frozen credit unit
+# that reserves nothing for the held windows
 .PHONY: equiv-change equiv-change-fault
 equiv-change:
 	scripts/equiv_change.sh uop_fetch_queue
+	scripts/equiv_change.sh uop_credit
 
 equiv-change-fault:
 	mkdir -p build/equiv
@@ -266,6 +268,10 @@ equiv-change-fault:
 	! grep -q "FTQ_DEPTH - 2" build/equiv/frozen_fault.sv
 	if scripts/equiv_change.sh uop_fetch_queue build/equiv/frozen_fault.sv; then \
 	  echo "the proof passed a changed threshold"; exit 1; fi
+	git show 40121d2:rtl/uop_credit.sv | sed "s/ + 4'(hold_count)//" > build/equiv/credit_fault.sv
+	! grep -q "4'(hold_count)" build/equiv/credit_fault.sv
+	if scripts/equiv_change.sh uop_credit build/equiv/credit_fault.sv; then \
+	  echo "the proof passed a credit unit that ignores the held windows"; exit 1; fi
 
 # the issue unit changed after the freeze: its equality with the frozen copy needs youngest to be one-hot, which
 # holds only in reachable states, so it is proven from reset, and the proof seen to fail on an issue unit whose

@@ -19,12 +19,11 @@ module uop_credit
 );
 
   localparam int CREDIT_W = $clog2(UQ_CREDITS + 1);
+  // two windows in read, two in check, three held and two in the alignment stage
+  localparam int MAX_IN_FLIGHT = 9;
 
   logic [3:0]          returned;
   logic [CREDIT_W-1:0] credits;
-  logic [3:0]          in_flight;
-  logic [CREDIT_W+1:0] need0;
-  logic [CREDIT_W+1:0] need1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -36,18 +35,50 @@ module uop_credit
     end
   end
 
-  // four uops reserved for every window issued and not yet sent
+  // Counts as thermometer codes: bit k-1 is set when the count is at least k. Two counts add by AND-OR,
+  // which keeps the windows in flight off the carry chains that sat on the issue loop's credit path.
+  typedef logic [MAX_IN_FLIGHT-1:0] therm_t;
+
+  function automatic therm_t therm_add(therm_t a, therm_t b);
+    therm_t sum = a | b;
+    for (int k = 2; k <= MAX_IN_FLIGHT; k++) begin
+      for (int i = 1; i < k; i++) begin
+        sum[k-1] |= a[i-1] & b[k-i-1];
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic therm_t therm_pair(logic [1:0] valid);
+    return therm_t'({valid[0] & valid[1], valid[0] | valid[1]});
+  endfunction
+
+  therm_t hold_therm;
+  therm_t in_flight;
+  // covers[m]: the credits hold four uops for each of m + 1 windows
+  logic [MAX_IN_FLIGHT+1:0] covers;
+
   always_comb begin
-    in_flight = 4'(rd_valid[0]) + 4'(rd_valid[1]) + 4'(ck_valid[0]) + 4'(ck_valid[1])
-              + 4'(hold_count) + 4'(window_valid[0]) + 4'(window_valid[1]);
+    hold_therm = therm_t'({hold_count == 2'd3, hold_count[1], hold_count != 2'd0});
+    // four uops reserved for every window issued and not yet sent
+    in_flight = therm_add(therm_add(therm_pair(rd_valid), therm_pair(ck_valid)),
+                          therm_add(hold_therm, therm_pair(window_valid)));
     if (flush) begin
       in_flight = '0;
     end
+    for (int m = 0; m <= MAX_IN_FLIGHT + 1; m++) begin
+      covers[m] = credits >= CREDIT_W'(4 * (m + 1));
+    end
   end
 
-  assign need0 = {CREDIT_W'(in_flight) + CREDIT_W'(1), 2'b00};
-  assign need1 = {CREDIT_W'(in_flight) + CREDIT_W'(2), 2'b00};
-  assign credit_ok0 = (CREDIT_W + 2)'(credits) >= need0;
-  assign credit_ok1 = (CREDIT_W + 2)'(credits) >= need1;
+  // room for one more window, and for two: the credits cover the windows in flight and those added
+  always_comb begin
+    credit_ok0 = covers[0];
+    credit_ok1 = covers[1];
+    for (int m = 1; m <= MAX_IN_FLIGHT; m++) begin
+      credit_ok0 &= !in_flight[m-1] | covers[m];
+      credit_ok1 &= !in_flight[m-1] | covers[m+1];
+    end
+  end
 
 endmodule

@@ -1630,6 +1630,7 @@ module uop_cache_tb;
     int    refill_banks[$] = '{6, 0};
     int    refill_sets[$] = '{12, 50};
     int    windows_before;
+    int    late_windows;
     int    loop_banks[6][3] = '{'{7, 3, 5}, '{0, 1, 2}, '{0, 1, 3}, '{0, 4, 5}, '{1, 4, 6}, '{2, 6, 7}};
     int    idle_banks[$];
     int    shared_set;
@@ -1733,6 +1734,18 @@ module uop_cache_tb;
     stream_for(loop, 100);
     if (queue_uops == 0)
       fail("credits: no slot sent before the credits ran out");
+
+    // The issue rule lets the block stop only when the credits left cannot
+    // take one more window, so once the stream is quiet at most three are left.
+    late_windows = 0;
+    for (int c = cycle - 19; c <= cycle; c++)
+      if (windows_at.exists(c))
+        late_windows += windows_at[c];
+    if (late_windows != 0)
+      fail($sformatf("credits: %0d windows sent in the last 20 of 100 cycles without returns", late_windows));
+    else if (QUEUE_UOPS - queue_uops >= 4)
+      fail($sformatf("credits: stream stopped with %0d credits left and no window in flight, fewer than 4 expected",
+                     QUEUE_UOPS - queue_uops));
     credit_mode = CREDIT_SLOW;
     stream_for(loop, 200);
     credit_mode = CREDIT_RANDOM;
