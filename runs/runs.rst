@@ -75,6 +75,13 @@ T22   uop_cache T21's tree, 44f0285 move      global route -582.1    -248,171   
 T23   uop_cache T21 stitched, fill buffers    placed       -92.1     -1,434     n/a       n/a      n/a   n/a    n/a
 T23   uop_cache T21 stitched, fill buffers    clock tree   -194.6    -24,578    +10.0     n/a      n/a   n/a    n/a
 T23   uop_cache T21 stitched, fill buffers    global route -858.7    -150,537   -46.0     0        n/a   n/a    n/a
+T24   uop_cache 5c1da21 RTL, 28e7b68 flow     placed       -96.6     -9,464     +7.6      n/a      n/a   43,987 5,533.5
+F8    both      B9 and T24 placed             placed, flat -276.3    -121,331   +9.7      n/a      n/a   n/a    n/a
+T24   uop_cache 5c1da21 RTL, 28e7b68 flow     clock tree   -197.0    -36,913    +9.8      n/a      n/a   n/a    n/a
+T24   uop_cache 5c1da21 RTL, 28e7b68 flow     global route -425.0    -188,384   -21.5     0        n/a   n/a    n/a
+T24   uop_cache 5c1da21 RTL, 28e7b68 flow     routed       -426.5    -340,030   -12.8     0        132   52,436 7,030.1
+T25   uop_cache ecec20b RTL, 6b3c911 flow     placed       -64.8     -2,658     +7.7      n/a      n/a   42,886 5,410.2
+T26   uop_cache ecec20b RTL and flow          placed       -63.9     -1,525     +7.7      n/a      n/a   42,899 5,415.5
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -167,6 +174,15 @@ the repair stage and moves the cells left in the strips into the spine
 (scratch folder, three threads); T22 repeats its global route with the
 hold-buffer move of 44f0285 (the flow's since). T23 places the fill
 inputs' buffers at the spine's north edge (scratch folder), not kept.
+T24 is the top built by ``make`` with the flow of 28e7b68 (the issue unit's
+cells padded, the port buffers legalised, the detailed route ended after
+its eleventh pass) from the global placement stage on T19's floorplan, RTL
+of 5c1da21; its routed row is the finishing stage's report on extracted
+parasitics, with the detailed router's marker count and the top's own
+standard cells. F8 is the flat timing of B9's and T24's placed netlists,
+with hold at FF. T25 places the credit unit's thermometer form (RTL of
+ecec20b) with the flow of 6b3c911 and T26 with that of ecec20b, both from
+synthesis in scratch folders on three threads.
 Hold in the placed
 rows of T17 to T19 is at FF with ideal clocks; in the global-route rows it
 is at FF after repair (``runs/top_backend.rst``).
@@ -181,4 +197,4 @@ flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6 to B8, S2 to S7), `Top routing and back end <top_backend.rst>`_ (T5 to
-T23).
+T26, F8).

@@ -20,9 +20,9 @@ $(CACHE)/5_1_grt.odb: $(CACHE)/4_1_cts.odb flow/scripts/cache_global_route.tcl f
 	$(call cache_backend_stage,cache_global_route)
 
 # the detailed route on twelve threads: on eight it took 2 h 45 min on T8 and over 2 h for three passes on T10,
-# and it runs alone, the bank being routed before it. It ends after ten passes, so that a route which stalls is
-# still written and its markers are counted by sign-off: T14 was clean after nine, while T19 held at 73 markers
-# from its tenth pass with each further pass taking half an hour to an hour on one thread
+# and it runs alone, the bank being routed before it. It ends after the pass numbered 10, its eleventh, so that
+# a route which stalls is still written and its markers are counted by sign-off. T14 was clean after nine
+# passes, while T19 held at 73 markers from its tenth with each further pass taking half an hour to an hour
 $(CACHE)/5_2_route.odb: $(CACHE)/5_1_grt.odb flow/scripts/route.tcl $(CACHE_STAGE_DEPS)
 	$(CACHE_BACKEND_ORFS) NUM_CORES=12 ROUTE_END_ITER=10 run RUN_SCRIPT=$(CURDIR)/flow/scripts/route.tcl \
 	  RUN_LOG_NAME_STEM=$(basename $(notdir $@))

@@ -9,39 +9,42 @@ BIST collars) is hardened once and placed eight times in the top `uop_cache`,
 whose spine holds the issue loop, the check stage, the crossbars, the
 AHB-Lite registers, the memory BIST sequencer and the test access port.
 
-![The routed top, eight banks about the spine (run T14)](runs/uop_cache_routed.png)
+![The routed top, eight banks about the spine (run T24)](runs/uop_cache_routed.png)
 
 The design is not signed off: the bank is, the top is not. The RTL was
-frozen at 40121d2 and changed twice since, each time for a report's reason
-and without changing what the ports see: 0e6e257 (the fetch-target queue,
-proven equal by `make equiv-change`) and 5c1da21 (the fill register loads
-whenever it is free, and the issue unit forms each bank's set in one
+frozen at 40121d2 and changed three times since, each time for a report's
+reason and without changing what the ports see: 0e6e257 (the fetch-target
+queue, proven equal by `make equiv-change`), 5c1da21 (the fill register
+loads whenever it is free, and the issue unit forms each bank's set in one
 AND-OR; `make equiv-reach` proves the issue unit equal over every
 reachable state, and `make lockstep-fill` compares the fill register with
-its frozen copy on random traffic). The bank is routed to GDS and signed
-off: its whole sign-off run, rebuilt from an empty build folder, ends
-SIGNOFF PASS (S9 on B9, 586eef1; S7 on B8 before it).
+its frozen copy on random traffic) and ecec20b (the credit unit counts the
+windows in flight as thermometer codes, proven equal by `make
+equiv-change`). The bank is routed to GDS and signed off: its whole
+sign-off run, rebuilt from an empty build folder, ends SIGNOFF PASS (S9 on
+B9, 586eef1; S7 on B8 before it).
 
-The top was last routed and signed off whole as T14 (S8): slack fails
-(setup -424.4 ps, output setup -280.3 ps, hold -12.5 ps at FF), electrical
-fails on slew (879 pins), drc fails on M5.AUX.3, and clocks is open on
-port skew (101.3 ps against 55.6) and clock slew; the other checks pass.
-Since then the flow renames the bank's via cells before the GDS merge
-(the cause of M5.AUX.3), balances the port registers' clocks, ends every
-scan chain beside its pin, keeps the north and south edge strips for the
-port buffers alone, and moves hold buffers from outside the spine beside
-their loads. The top built by `make` with the RTL of 5c1da21 (T19)
-placed at -87.9 ps (TNS -9.4 ns) against the placement target of -56 ps and read
--645.8 ps at global route; its detailed route held at 73 violations in
-the issue unit's densest spot and was stopped. With the strips kept
-(T21, T22, flow of 44f0285) the top places at -91.4 ps (TNS -1.1 ns),
-reads -197.1 ps after its tree and -582.1 ps at global route (TNS
--248.2 ns, hold -18.2 ps at FF on five scan paths); the fill inputs still
-lead, on nets that the router takes round the banks and that carry hold
-buffers for a fill register clocked late at FF.
-The pointer loop misses by 234 ps in the flat timing of both placed levels
-(F7), on wire in the top and the bank's own address mux, and by 361 ps on
-both routed levels (T14, B8). No top has been routed to GDS since T14.
+The top built by `make` with the RTL of 5c1da21 and the flow of 28e7b68
+(T24) is routed to GDS, not clean. Its detailed route was written after
+eleven passes with 132 markers, 122 of them in one spot of the issue unit
+on an M7 strap's via stack column. On extracted parasitics it reads setup
+-426.5 ps at SS (TNS -340.0 ns) and hold -12.8 ps at FF. It placed at
+-96.6 ps against the placement target of -56 ps and read -425.0 ps at
+global route with no overflow. The credit unit's new form (ecec20b) places
+the top at -63.9 ps (T26, scratch), 7.9 ps short of the target, on the
+pointer loop and the issue unit's paths into the banks. T24 has not been
+rebuilt on it. The last top with a clean route and a whole sign-off run is
+T14 (S8): slack fails (setup -424.4 ps, output setup -280.3 ps, hold
+-12.5 ps at FF), electrical fails on slew (879 pins), drc fails on
+M5.AUX.3, and clocks is open on port skew (101.3 ps against 55.6) and
+clock slew; the other checks pass. Since then the flow renames the bank's
+via cells before the GDS merge (the cause of M5.AUX.3), balances the port
+registers' clocks, ends every scan chain beside its pin, keeps the north
+and south edge strips for the port buffers alone, moves hold buffers from
+outside the spine beside their loads and pads the issue unit's cells.
+The pointer loop misses by 240 ps in the flat timing of both placed levels
+(F8), on wire in the top and the bank's own address mux, and by 361 ps on
+both routed levels (T14, B8).
 `signoff/pending` lists every known miss with its figure and cause.
 
 ## Targets and results
@@ -52,19 +55,19 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup +2.9 ps (`lk_set[3]` to a valid group register), hold +3.1 ps; before the ECO's buffer removal -4.7 ps on 8 of 9,851 endpoints (S4 on B7) | S9 on B9 (586eef1), S7 on B8 (b1cbf46) |
-| core clock, top | 1.111 ns at SS, 5 % OCV | T21/T22 (flow of 44f0285): placed -91.4 ps, TNS -1.1 ns; after the tree -197.1 ps; global route -582.1 ps after repair (fill inputs), TNS -248.2 ns, hold -18.2 ps at FF. T19 (flow of 3992406): placed -87.9 ps, TNS -9.4 ns; after the tree -240.0 ps; global route -645.8 ps, TNS -283.4 ns, hold +20.0 ps at FF; detailed route stopped at 73 violations. T14: placed -192.1 ps; global route -382.7 ps; routed, extracted: -424.4 ps, TNS -337.4 ns, hold -13.0 ps at FF | T21, T22 (5c1da21 RTL, scratch runs of the 44f0285 flow); T19 (5c1da21 RTL, 3992406 flow); T14 (5c51c9a, e7ac9f6) |
-| next-line pointer loop | one cycle | flat, both levels placed: -233.8 ps, bank 3 into bank 3 (wire and repeaters in the top 426 ps against 328, select 246 against 135, drive into the bank 76 against 25, bank mux 202 against 60); the top alone, placed: -63.3 ps. Flat, both levels routed: -360.6 ps (wire and repeaters 685 ps against 328), worst setup -436.4 ps in the functional mode at SS, hold -23.6 ps at FF on the fill inputs | F7 on B9 and T19 placed; `make flat-timing` on T14 and B8 routed |
+| core clock, top | 1.111 ns at SS, 5 % OCV | T24 (flow of 28e7b68): placed -96.6 ps, TNS -9.5 ns; after the tree -197.0 ps; global route -425.0 ps after repair, TNS -188.4 ns, hold -21.5 ps at FF; routed, extracted: -426.5 ps, TNS -340.0 ns, hold -12.8 ps at FF. T26 (RTL and flow of ecec20b): placed -63.9 ps, TNS -1.5 ns. T21/T22 (flow of 44f0285): placed -91.4 ps, TNS -1.1 ns; after the tree -197.1 ps; global route -582.1 ps after repair (fill inputs), TNS -248.2 ns, hold -18.2 ps at FF. T19 (flow of 3992406): placed -87.9 ps, TNS -9.4 ns; after the tree -240.0 ps; global route -645.8 ps, TNS -283.4 ns, hold +20.0 ps at FF; detailed route stopped at 73 violations. T14: placed -192.1 ps; global route -382.7 ps; routed, extracted: -424.4 ps, TNS -337.4 ns, hold -13.0 ps at FF | T24 (5c1da21 RTL, 28e7b68); T26 (ecec20b, scratch); T21, T22 (5c1da21 RTL, scratch runs of the 44f0285 flow); T19 (5c1da21 RTL, 3992406 flow); T14 (5c51c9a, e7ac9f6) |
+| next-line pointer loop | one cycle | flat, both levels placed (F8): -240.4 ps, bank 3 into bank 3 (wire and repeaters in the top 443 ps against 328, select 239 against 135, bank mux 201 against 60); the top alone placed -63.9 ps (T26). Before: flat, both levels placed: -233.8 ps, bank 3 into bank 3 (wire and repeaters in the top 426 ps against 328, select 246 against 135, drive into the bank 76 against 25, bank mux 202 against 60); the top alone, placed: -63.3 ps. Flat, both levels routed: -360.6 ps (wire and repeaters 685 ps against 328), worst setup -436.4 ps in the functional mode at SS, hold -23.6 ps at FF on the fill inputs | F8 on B9 and T24 placed; F7 on B9 and T19 placed; `make flat-timing` on T14 and B8 routed |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
 | redirect latency | at most 6 cycles | 5 | testbench run redirect, 40121d2 |
 | partition utilisation | 54 % | 53.99 % at the floorplan | B7, d515d46 |
 | partition outline | 3:2, pins on the spine edge | die 160.704 x 107.460 um (17,269 um2), core 16,695 um2, 1.50:1, all 1,270 pins on one long edge | B7, d515d46 |
 | top outline | about 2.5:1 | die 693.792 x 302.940 um (210,178 um2), 2.29:1 | T7, d515d46 |
-| SLVT cells | at most 35 % at each level | bank 11.6 % routed, top 31.1 % placed (T7), 26.3 % placed (T9) | B7, T7, T9 |
+| SLVT cells | at most 35 % at each level | bank 11.6 % routed, top 31.1 % placed (T7), 26.3 % placed (T9), 29.2 % placed (T24) | B7, T7, T9, T24 |
 | partition size | about 21,000 cells | 16,301 synthesised, 24,563 routed (`FILL_DEPTH` 6) | B8, b1cbf46 |
 | top's own size | about 17,000 cells | 32,105 synthesised, 43,492 placed | T7, 40121d2 |
 | block size | about 185,000 instances | about 162,500 synthesised, about 196,500 with the top placed and the banks routed | B7, T7 |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20. The two survivors change no port: the AHB-Lite read data's clock gate enable held at 1 only reloads `hrdata` in cycles where AHB-Lite leaves it undefined, and the acknowledge synchroniser's first stage without its reset could only pass a stale acknowledge with a core clock slower than about 1.67 ns (a sweep of fabric resets in a scratch bench found none at 1.111 ns) | signoff mutants and coverage on 87f8d65 (`build/signoff/func_87f8d65`) |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20. The two survivors change no port: the AHB-Lite read data's clock gate enable held at 1 only reloads `hrdata` in cycles where AHB-Lite leaves it undefined, and the acknowledge synchroniser's first stage without its reset could only pass a stale acknowledge with a core clock slower than about 1.67 ns (a sweep of fabric resets in a scratch bench found none at 1.111 ns) | signoff mutants and coverage on 87f8d65 (`build/signoff/func_87f8d65`); again 28 of 30 and 20 of 20 with the same two survivors on ecec20b, after the credit phase of the stream run caught a survivor in the new credit unit (CI run on a clean clone) |
 | mutants, bank | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | S7, b1cbf46 |
 | gate-level simulation | every run on both netlists | 24 of 24 on the bank's synthesised and routed netlists, and 24 of 24 on the top's | S4, d515d46; S5 on T8 |
 | coverage | 90 % of lines and branches | 99.2 % of lines, 95.2 % of branches | signoff coverage on 87f8d65 |
@@ -73,7 +76,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | bank power | reported beside the limits | 43.0 mW for bank 0 in the full-load run (S7), 39.2 mW of it the macros at the specification's access power (S4); estimates | S7, b1cbf46; S4, d515d46 |
 | flops behind clock gates | at least 95 % | 97.75 % over both placed levels (bank 98.4 %, top 91.9 %) | `make check-gating` on B7 and T7 |
 | top channels | at most 10 um | 9.792 um | T7 |
-| top routing | no overflow, clean detailed route | T14: global route no overflow (2,214,260 um), detailed route 0 violations after nine passes in 2 h 51 min on twelve threads (peak 23.8 GB), 2,112,156 um. T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route stopped in its twelfth pass (722 violations after eleven) once the grid changed. T10 (split V6 cuts): global route no overflow, setup -552.9 ps after repair; detailed route 76,568, 35,898 and 31,847 violations after three passes (2 h 18 min), stopped. Trials at global route: M7 opened over the banks (T11, -1,822.5 ps), density 0.35 (T12a, 2,170,755 um in 27.7 min, -682.1 ps), critical-net mode (T13, no route changed) | T14 (5c51c9a, e7ac9f6); T8; T9; T10 to T13 (01845e4) |
+| top routing | no overflow, clean detailed route | T24: global route no overflow (2,195,934 um); detailed route written after eleven passes in 3 h 13 min on twelve threads (peak 24.1 GB) with 132 markers, 122 of them in one spot of the issue unit on an M7 strap via column; 2,104,382 um. T14: global route no overflow (2,214,260 um), detailed route 0 violations after nine passes in 2 h 51 min on twelve threads (peak 23.8 GB), 2,112,156 um. T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route stopped in its twelfth pass (722 violations after eleven) once the grid changed. T10 (split V6 cuts): global route no overflow, setup -552.9 ps after repair; detailed route 76,568, 35,898 and 31,847 violations after three passes (2 h 18 min), stopped. Trials at global route: M7 opened over the banks (T11, -1,822.5 ps), density 0.35 (T12a, 2,170,755 um in 27.7 min, -682.1 ps), critical-net mode (T13, no route changed) | T24 (28e7b68); T14 (5c51c9a, e7ac9f6); T8; T9; T10 to T13 (01845e4) |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced on the routed top with its routed banks; T19 ends each core chain 13.8 to 41.5 um from its pin | `make scan-shift` on T14 and B8 routed (and on T8 and B7); T19 stitch log |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the RTL and on the routed top with the routed bank | `make four-state`, 40121d2; `make four-state-netlist` on T14 and B8 (and on T8 and B7) |
 | idle power | at most 15 % of full load (standard cells) | 8.5 % (5.30 of 62.59 mW), an estimate | `make power-ratios` on T14 and B8 routed |
@@ -120,7 +123,7 @@ IR checks. It takes about 20 minutes on 8 cores.
 | `make power-ratios` | standard-cell power of the idle, one-window and full-load runs on the final netlists |
 | `make ir-combined` | the static drop of the top and the bank added, from both sign-off runs |
 | `make check-gating` | the share of flops behind clock gates over both levels |
-| `make equiv-change` | the fetch-target queue, changed after the RTL freeze, proven equal to its frozen copy by induction |
+| `make equiv-change` | the fetch-target queue and the credit unit, changed after the RTL freeze, each proven equal to its frozen copy by induction |
 | `make equiv-reach` | the issue unit, changed after the RTL freeze, proven equal to its frozen copy over every state reachable from reset (SymbiYosys) |
 | `make lockstep-fill` | the fill register, changed after the RTL freeze, run beside its frozen copy on random traffic (a simulation, not a proof) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
