@@ -81,8 +81,8 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | top routing | no overflow, clean detailed route | T24: global route no overflow (2,195,934 um); detailed route written after eleven passes in 3 h 13 min on twelve threads (peak 24.1 GB) with 132 markers, 122 of them in one spot of the issue unit on an M7 strap via column; 2,104,382 um. T14: global route no overflow (2,214,260 um), detailed route 0 violations after nine passes in 2 h 51 min on twelve threads (peak 23.8 GB), 2,112,156 um. T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route stopped in its twelfth pass (722 violations after eleven) once the grid changed. T10 (split V6 cuts): global route no overflow, setup -552.9 ps after repair; detailed route 76,568, 35,898 and 31,847 violations after three passes (2 h 18 min), stopped. Trials at global route: M7 opened over the banks (T11, -1,822.5 ps), density 0.35 (T12a, 2,170,755 um in 27.7 min, -682.1 ps), critical-net mode (T13, no route changed) | T24 (28e7b68); T14 (5c51c9a, e7ac9f6); T8; T9; T10 to T13 (01845e4) |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced on the routed top with its routed banks; T19 ends each core chain 13.8 to 41.5 um from its pin | `make scan-shift` on T14 and B8 routed (and on T8 and B7); T19 stitch log |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the routed top T24 with the routed bank B9. Before: pass on the RTL and on the routed top with the routed bank | `make four-state-netlist` on T24 and B9; `make four-state`, 40121d2; `make four-state-netlist` on T14 and B8 (and on T8 and B7) |
-| idle power | at most 15 % of full load (standard cells) | 8.5 % (5.30 of 62.59 mW), an estimate | `make power-ratios` on T14 and B8 routed |
-| one-window power | at most 60 % of full load (standard cells) | 43.6 % (27.30 mW); total with macros 46.3 mW against 110.1 mW at full load (estimates) | `make power-ratios` on T14 and B8 routed |
+| idle power | at most 15 % of full load (standard cells) | 8.6 % (5.37 of 62.38 mW) on T24 and B9, an estimate. Before: 8.5 % (5.30 of 62.59 mW), an estimate | `make power-ratios` on T24 and B9 routed; `make power-ratios` on T14 and B8 routed |
+| one-window power | at most 60 % of full load (standard cells) | 43.4 % (27.06 mW) on T24 and B9; total with macros 46.1 mW against 109.9 mW at full load (estimates). Before: 43.6 % (27.30 mW); total with macros 46.3 mW against 110.1 mW at full load (estimates) | `make power-ratios` on T24 and B9 routed; `make power-ratios` on T14 and B8 routed |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 2.083 % combined (top 1.121 % on T14's grid, bank 0.545 %), estimates on the SRAMs' typical-only power; T8's grid read 5.989 % | `make ir-combined` on S7 (bank) and a sign-off ir run of its own on T14 (`build/signoff/t14_ir`), 0e6e257 |
 | sign-off | SIGNOFF PASS at both levels | Top: S10 on T24 (routed with 132 markers) had not ended at the end of its session: lock, size, structure, design, bench, equiv, coverage, gatesim, rtl, mutants, crossings and placement pass, LVS fails on 21 shorts at the route markers, and the physical, timing and electrical checks had not ended. Before: bank: SIGNOFF PASS (S9 on B9, rebuilt from an empty build folder, about 30 minutes at 3 jobs; S7 on B8 before it). Top: S8 on T14 (about two hours at 10 jobs, its last five checks not ended): slack, electrical (slew) and drc (M5.AUX.3, since traced to the GDS merge) fail, clocks is open on port skew and clock slew; lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, LVS, grid, placement, parasitics, corners, macros, power, exceptions, constrained, sdc and ir pass. A drc run of its own on T14's GDS streamed with the renamed via cells found no M5.AUX.3 item in 69 of 434 windows (stopped for time) | S10 on T24 (d2b1b9b, partial, `build/signoff/cache_full`); S9 on B9 (586eef1); S8 on T14 (31dbebe); `build/signoff/t14_drc` |
 
