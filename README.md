@@ -46,7 +46,7 @@ The pointer loop misses by 240 ps in the flat timing of both placed levels
 (F8), on wire in the top and the bank's own address mux, and by 377 ps on
 both routed levels (T24, B9). The whole sign-off run of T24 (S10) had not
 ended at the end of its session: the checks that had ended pass except
-LVS, which fails on 21 shorts at the route markers.
+LVS (21 shorts) and drc (2 M4 spacing markers), both at the route markers.
 `signoff/pending` lists every known miss with its figure and cause.
 
 ## Targets and results
@@ -84,7 +84,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | idle power | at most 15 % of full load (standard cells) | 8.6 % (5.37 of 62.38 mW) on T24 and B9, an estimate. Before: 8.5 % (5.30 of 62.59 mW), an estimate | `make power-ratios` on T24 and B9 routed; `make power-ratios` on T14 and B8 routed |
 | one-window power | at most 60 % of full load (standard cells) | 43.4 % (27.06 mW) on T24 and B9; total with macros 46.1 mW against 109.9 mW at full load (estimates). Before: 43.6 % (27.30 mW); total with macros 46.3 mW against 110.1 mW at full load (estimates) | `make power-ratios` on T24 and B9 routed; `make power-ratios` on T14 and B8 routed |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 2.083 % combined (top 1.121 % on T14's grid, bank 0.545 %), estimates on the SRAMs' typical-only power; T8's grid read 5.989 % | `make ir-combined` on S7 (bank) and a sign-off ir run of its own on T14 (`build/signoff/t14_ir`), 0e6e257 |
-| sign-off | SIGNOFF PASS at both levels | Top: S10 on T24 (routed with 132 markers) had not ended at the end of its session: lock, size, structure, design, bench, equiv, coverage, gatesim, rtl, mutants, crossings and placement pass, LVS fails on 21 shorts at the route markers, and the physical, timing and electrical checks had not ended. Before: bank: SIGNOFF PASS (S9 on B9, rebuilt from an empty build folder, about 30 minutes at 3 jobs; S7 on B8 before it). Top: S8 on T14 (about two hours at 10 jobs, its last five checks not ended): slack, electrical (slew) and drc (M5.AUX.3, since traced to the GDS merge) fail, clocks is open on port skew and clock slew; lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, LVS, grid, placement, parasitics, corners, macros, power, exceptions, constrained, sdc and ir pass. A drc run of its own on T14's GDS streamed with the renamed via cells found no M5.AUX.3 item in 69 of 434 windows (stopped for time) | S10 on T24 (d2b1b9b, partial, `build/signoff/cache_full`); S9 on B9 (586eef1); S8 on T14 (31dbebe); `build/signoff/t14_drc` |
+| sign-off | SIGNOFF PASS at both levels | Top: S10 on T24 (routed with 132 markers) had not ended at the end of its session: lock, size, structure, design, bench, equiv, coverage, gatesim, rtl, mutants, crossings, placement, corners, power and grid pass; LVS fails on 21 shorts and drc on 2 M4 spacing markers, both at the route markers, and M5.AUX.3 no longer fails; slack, clocks, electrical, IR and routing had not ended. Before: bank: SIGNOFF PASS (S9 on B9, rebuilt from an empty build folder, about 30 minutes at 3 jobs; S7 on B8 before it). Top: S8 on T14 (about two hours at 10 jobs, its last five checks not ended): slack, electrical (slew) and drc (M5.AUX.3, since traced to the GDS merge) fail, clocks is open on port skew and clock slew; lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, LVS, grid, placement, parasitics, corners, macros, power, exceptions, constrained, sdc and ir pass. A drc run of its own on T14's GDS streamed with the renamed via cells found no M5.AUX.3 item in 69 of 434 windows (stopped for time) | S10 on T24 (d2b1b9b, partial, `build/signoff/cache_full`); S9 on B9 (586eef1); S8 on T14 (31dbebe); `build/signoff/t14_drc` |
 
 ## Tools
 
