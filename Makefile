@@ -341,19 +341,11 @@ handoff: bank-views-routed $(BANK)/6_final.gds $(CACHE)/6_final.gds \
 	  cp constraints/$${name}_*.sdc $(HANDOFF)/$$name/; \
 	done
 
-# every level from a clean checkout to GDS, ECOs included, its whole sign-off run and the own checks on the
-# routed levels; hours long, outside CI, and its failures are the next work
+# every level from a clean checkout to GDS, ECOs included, and the hand-off views; then each level's whole
+# sign-off run and the own checks on the routed levels, every one run even after another fails (make -k), and
+# the target fails if any does. Hours long, outside CI, and its failures are the next work
 .PHONY: signoff
 signoff:
-	$(MAKE) bank-gds bank-views-routed
-	$(MAKE) bank-signoff
-	$(MAKE) cache-gds
-	$(MAKE) cache-signoff
-	$(MAKE) flat-timing four-state-netlist scan-shift-bank scan-shift power-ratios ir-combined check-gating
-	$(MAKE) handoff
-	$(MAKE) flat-timing
-	$(MAKE) scan-shift-bank scan-shift
-	$(MAKE) four-state-netlist
-	$(MAKE) power-ratios
-	$(MAKE) ir-combined
-	$(MAKE) check-gating
+	$(MAKE) bank-gds bank-views-routed cache-gds handoff
+	$(MAKE) -k bank-signoff cache-signoff flat-timing four-state-netlist scan-shift-bank scan-shift power-ratios \
+	  ir-combined check-gating

@@ -41,22 +41,63 @@ proc remove_buffer {name} {
 source $::env(BUILD_DIR)/5_3_eco_changes.tcl
 puts "eco: [llength $changed] cells resized, [llength $merged] nets merged by buffer removal"
 
-if {[llength $changed] || [llength $merged]} {
-  # only the resized cells are legalised, and only their nets and the merged ones are routed again
+# with ECO_MARKER_SPOTS = 1, the cells in the spots of the main route's markers move, and their nets and the
+# markers' are routed again. It is left out by default: on T24's 132 markers (the trial T27) it moved 742 cells
+# and routed 1,250 nets again, and the router's first pass then reworked about half of the die, with 26,458
+# markers at 90 % of the pass against 49,691 at the end of the main route's first pass and at the same pace, so
+# that it would cost about as much as the main route; the trial was stopped there
+set spot_cells {}
+set spot_nets {}
+set spot_blockages {}
+if {[info exists ::env(ECO_MARKER_SPOTS)] && $::env(ECO_MARKER_SPOTS)} {
+  source [file join [file dirname [info script]] marker_spots.tcl]
+  lassign [clear_marker_spots $reports/route_drc.rpt 2.0] spot_cells spot_nets spot_blockages
+}
+puts "eco: [llength $spot_cells] cells to move out of marker spots, [llength $spot_nets] nets of theirs and the markers'"
+set spot_origin [dict create]
+foreach inst $spot_cells {
+  dict set spot_origin [$inst getName] [$inst getLocation]
+}
+
+if {[llength $changed] || [llength $merged] || [llength $spot_cells] || [llength $spot_nets]} {
+  # only the resized and moved cells are legalised, and only their nets, the markers' nets and the merged
+  # ones are routed again
+  set movable [concat $changed $spot_cells]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  global_route -start_incremental
-  detailed_placement
+  # the global router's incremental mode serves the resizes. With no resize, the moved cells' nets are routed on
+  # the guides stored with the database, since their cells stay within 20 um of them: in the trial T27 the
+  # incremental global route of the 1,250 nets of 742 moved cells had not ended after 50 minutes, in its
+  # overflow loop, while the detailed route on the stored guides started at once
+  set incremental [expr {[llength $changed] || [llength $merged]}]
+  if {$incremental} {
+    global_route -start_incremental
+  }
+  if {[llength $spot_cells]} {
+    detailed_placement -max_displacement {20 10}
+  } else {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  foreach blockage $spot_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  set moved 0
+  foreach inst $spot_cells {
+    if {[$inst getLocation] ne [dict get $spot_origin [$inst getName]]} {
+      incr moved
+    }
+  }
+  puts "eco: $moved of [llength $spot_cells] cells in marker spots moved"
   set nets {}
-  foreach net $merged {
+  foreach net [concat $merged $spot_nets] {
     dict set nets [$net getName] $net
   }
   foreach inst $changed {
@@ -73,7 +114,9 @@ if {[llength $changed] || [llength $merged]} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  if {$incremental} {
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
   # a level whose main route ended with markers that the router cannot clear bounds the iterations
   # (ECO_DROUTE_END_ITER), since each further one only repeats them

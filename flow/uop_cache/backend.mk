@@ -1,6 +1,8 @@
 # the top's ECO would size for a fifth of its failing endpoints, as its clock tree stage repairs, and route
 # its changes for eight iterations, since T8's main route ended on two spacing markers at the hclk pin that
-# no further iteration cleared. On T8 its first resize crashed OpenROAD, so the resizing is left out
+# no further iteration cleared. On T8 its first resize crashed OpenROAD, so the resizing is left out. Moving
+# the cells out of the main route's marker spots (ECO_MARKER_SPOTS = 1, flow/scripts/marker_spots.tcl) is left
+# out too, since in the trial T27 its route cost about as much as the main route
 CACHE_BACKEND_ORFS = $(CACHE_ORFS) NUM_CORES=8 BANK_DIR=$(CURDIR)/$(BANK_VIEWS) GRT_CRITICAL_NETS_PCT=0 GRT_SETUP_REPAIR=0 \
   ECO_REPAIR_TNS_PCT=20 ECO_DROUTE_END_ITER=8 ECO_RESIZE=0
 cache_backend_stage = $(CACHE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
@@ -34,8 +36,11 @@ cache-final: $(CACHE)/6_final.odb
 $(CACHE)/5_3_eco_changes.tcl: $(CACHE)/5_2_route.odb flow/scripts/eco.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_backend_stage,eco)
 
-$(CACHE)/5_3_eco.odb: $(CACHE)/5_3_eco_changes.tcl flow/scripts/eco_apply.tcl
-	$(call cache_backend_stage,eco_apply)
+# the resizes, and the cells out of the main route's marker spots when they are asked for, on twelve threads
+# like the main route, since the router's first pass walks the whole die
+$(CACHE)/5_3_eco.odb: $(CACHE)/5_3_eco_changes.tcl flow/scripts/eco_apply.tcl flow/scripts/marker_spots.tcl
+	$(CACHE_BACKEND_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
 $(CACHE)/6_final.odb: $(CACHE)/5_3_eco.odb flow/scripts/finish.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_backend_stage,finish)
