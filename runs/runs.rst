@@ -82,6 +82,8 @@ T24   uop_cache 5c1da21 RTL, 28e7b68 flow     global route -425.0    -188,384   
 T24   uop_cache 5c1da21 RTL, 28e7b68 flow     routed       -426.5    -340,030   -12.8     0        132   52,436 7,030.1
 T25   uop_cache ecec20b RTL, 6b3c911 flow     placed       -64.8     -2,658     +7.7      n/a      n/a   42,886 5,410.2
 T26   uop_cache ecec20b RTL and flow          placed       -63.9     -1,525     +7.7      n/a      n/a   42,899 5,415.5
+T27   uop_cache T24 routed, marker spots      ECO route    n/a       n/a        n/a       n/a      n/a   52,436 n/a
+T28   uop_cache ecec20b, via column blocks    placed       -90.4     -1,186     n/a       n/a      n/a   n/a    n/a
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -182,7 +184,13 @@ parasitics, with the detailed router's marker count and the top's own
 standard cells. F8 is the flat timing of B9's and T24's placed netlists,
 with hold at FF. T25 places the credit unit's thermometer form (RTL of
 ecec20b) with the flow of 6b3c911 and T26 with that of ecec20b, both from
-synthesis in scratch folders on three threads.
+synthesis in scratch folders on three threads. T27 is the ECO stage's move
+of the cells out of T24's marker spots (c47ac74, ``ECO_MARKER_SPOTS = 1``),
+stopped in the router's first pass. T28 is ``make`` with
+``CACHE=build/cache_t28`` on T26's synthesis and floorplan with the issue
+unit's supply via columns blocked before legalisation (not committed); its
+repair stage stopped on the placement check, and its row is that stage's
+report before the check.
 Hold in the placed
 rows of T17 to T19 is at FF with ideal clocks; in the global-route rows it
 is at FF after repair (``runs/top_backend.rst``).
@@ -197,4 +205,4 @@ flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6 to B8, S2 to S7), `Top routing and back end <top_backend.rst>`_ (T5 to
-T26, F8).
+T28, F8, S10, S11).

@@ -44,9 +44,18 @@ and south edge strips for the port buffers alone, moves hold buffers from
 outside the spine beside their loads and pads the issue unit's cells.
 The pointer loop misses by 240 ps in the flat timing of both placed levels
 (F8), on wire in the top and the bank's own address mux, and by 377 ps on
-both routed levels (T24, B9). The whole sign-off run of T24 (S10) had not
-ended at the end of its session: the checks that had ended pass except
-LVS (21 shorts) and drc (2 M4 spacing markers), both at the route markers.
+both routed levels (T24, B9). The whole sign-off run of T24 (S11, RTL of
+ecec20b beside T24's netlist) ended SIGNOFF FAIL after 2 h 37 min: 22
+checks pass; slack, electrical (slew), LVS (21 shorts) and drc (two M4
+spacing markers) are open on their pending rows; routing fails on the
+route's 132 markers and 34 shorts in the issue unit's spot (pending rows
+added since), clocks on the port skew (101.6 ps against 55.6, open) and a
+stale pending row (removed since), levels because the bank's last whole
+run predates the top's RTL changes, and record on figures last recorded
+from T8.
+Moving the cells out of the marker spots in the ECO stage (T27) made the
+router rework about half the die and was stopped; it stays in the stage,
+off by default.
 `signoff/pending` lists every known miss with its figure and cause.
 
 ## Targets and results
@@ -58,7 +67,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 |---|---|---|---|
 | core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup +2.9 ps (`lk_set[3]` to a valid group register), hold +3.1 ps; before the ECO's buffer removal -4.7 ps on 8 of 9,851 endpoints (S4 on B7) | S9 on B9 (586eef1), S7 on B8 (b1cbf46) |
 | core clock, top | 1.111 ns at SS, 5 % OCV | T24 (flow of 28e7b68): placed -96.6 ps, TNS -9.5 ns; after the tree -197.0 ps; global route -425.0 ps after repair, TNS -188.4 ns, hold -21.5 ps at FF; routed, extracted: -426.5 ps, TNS -340.0 ns, hold -12.8 ps at FF. T26 (RTL and flow of ecec20b): placed -63.9 ps, TNS -1.5 ns. T21/T22 (flow of 44f0285): placed -91.4 ps, TNS -1.1 ns; after the tree -197.1 ps; global route -582.1 ps after repair (fill inputs), TNS -248.2 ns, hold -18.2 ps at FF. T19 (flow of 3992406): placed -87.9 ps, TNS -9.4 ns; after the tree -240.0 ps; global route -645.8 ps, TNS -283.4 ns, hold +20.0 ps at FF; detailed route stopped at 73 violations. T14: placed -192.1 ps; global route -382.7 ps; routed, extracted: -424.4 ps, TNS -337.4 ns, hold -13.0 ps at FF | T24 (5c1da21 RTL, 28e7b68); T26 (ecec20b, scratch); T21, T22 (5c1da21 RTL, scratch runs of the 44f0285 flow); T19 (5c1da21 RTL, 3992406 flow); T14 (5c51c9a, e7ac9f6) |
-| next-line pointer loop | one cycle | flat, both levels routed (T24, B9): -376.9 ps, bank 2 into bank 3, the capturing macro clocked 206 ps before the launching one; func setup -476.1 ps at SS, -165.9 ps at FF, hold -17.8 ps at FF. flat, both levels placed (F8): -240.4 ps, bank 3 into bank 3 (wire and repeaters in the top 443 ps against 328, select 239 against 135, bank mux 201 against 60); the top alone placed -63.9 ps (T26). Before: flat, both levels placed: -233.8 ps, bank 3 into bank 3 (wire and repeaters in the top 426 ps against 328, select 246 against 135, drive into the bank 76 against 25, bank mux 202 against 60); the top alone, placed: -63.3 ps. Flat, both levels routed: -360.6 ps (wire and repeaters 685 ps against 328), worst setup -436.4 ps in the functional mode at SS, hold -23.6 ps at FF on the fill inputs | `make flat-timing` on T24 and B9 routed (func only); F8 on B9 and T24 placed; F7 on B9 and T19 placed; `make flat-timing` on T14 and B8 routed |
+| next-line pointer loop | one cycle | flat, both levels routed (T24, B9): -376.9 ps, bank 2 into bank 3, the capturing macro clocked 206 ps before the launching one; func setup -476.1 ps at SS, -165.9 ps at FF, hold -17.8 ps at FF; bist the same (-476.1 ps, -165.9 ps, hold -17.8 ps); shift +46.4 ps at SS, hold -9.0 ps at FF. flat, both levels placed (F8): -240.4 ps, bank 3 into bank 3 (wire and repeaters in the top 443 ps against 328, select 239 against 135, bank mux 201 against 60); the top alone placed -63.9 ps (T26). Before: flat, both levels placed: -233.8 ps, bank 3 into bank 3 (wire and repeaters in the top 426 ps against 328, select 246 against 135, drive into the bank 76 against 25, bank mux 202 against 60); the top alone, placed: -63.3 ps. Flat, both levels routed: -360.6 ps (wire and repeaters 685 ps against 328), worst setup -436.4 ps in the functional mode at SS, hold -23.6 ps at FF on the fill inputs | `make flat-timing` on T24 and B9 routed (every mode); F8 on B9 and T24 placed; F7 on B9 and T19 placed; `make flat-timing` on T14 and B8 routed |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
 | redirect latency | at most 6 cycles | 5 | testbench run redirect, 40121d2 |
@@ -78,13 +87,13 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | bank power | reported beside the limits | 43.0 mW for bank 0 in the full-load run (S7), 39.2 mW of it the macros at the specification's access power (S4); estimates | S7, b1cbf46; S4, d515d46 |
 | flops behind clock gates | at least 95 % | 97.75 % over both placed levels (bank 98.4 %, top 91.9 %) | `make check-gating` on B7 and T7 |
 | top channels | at most 10 um | 9.792 um | T7 |
-| top routing | no overflow, clean detailed route | T24: global route no overflow (2,195,934 um); detailed route written after eleven passes in 3 h 13 min on twelve threads (peak 24.1 GB) with 132 markers, 122 of them in one spot of the issue unit on an M7 strap via column; 2,104,382 um. T14: global route no overflow (2,214,260 um), detailed route 0 violations after nine passes in 2 h 51 min on twelve threads (peak 23.8 GB), 2,112,156 um. T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route stopped in its twelfth pass (722 violations after eleven) once the grid changed. T10 (split V6 cuts): global route no overflow, setup -552.9 ps after repair; detailed route 76,568, 35,898 and 31,847 violations after three passes (2 h 18 min), stopped. Trials at global route: M7 opened over the banks (T11, -1,822.5 ps), density 0.35 (T12a, 2,170,755 um in 27.7 min, -682.1 ps), critical-net mode (T13, no route changed) | T24 (28e7b68); T14 (5c51c9a, e7ac9f6); T8; T9; T10 to T13 (01845e4) |
-| scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced on the routed top with its routed banks; T19 ends each core chain 13.8 to 41.5 um from its pin | `make scan-shift` on T14 and B8 routed (and on T8 and B7); T19 stitch log |
+| top routing | no overflow, clean detailed route | T27 (the ECO stage's move of 742 cells out of T24's five marker spots): the incremental global route had not ended after 50 minutes; on the stored guides the detailed route's first pass reached 26,458 markers at 90 %, reworking about half the die, and was stopped. T24: global route no overflow (2,195,934 um); detailed route written after eleven passes in 3 h 13 min on twelve threads (peak 24.1 GB) with 132 markers, 122 of them in one spot of the issue unit on an M7 strap via column; 2,104,382 um. T14: global route no overflow (2,214,260 um), detailed route 0 violations after nine passes in 2 h 51 min on twelve threads (peak 23.8 GB), 2,112,156 um. T8: global route no overflow (2,223,839 um); detailed route: 2 spacing markers left at the `hclk` pin on M7, after 64 iterations in 2 h 45 min (peak 34.3 GB). T9: global route no overflow after 24 extra iterations (2,260,800 um, 39 min), 135 short nets detoured to three times their span; detailed route stopped in its twelfth pass (722 violations after eleven) once the grid changed. T10 (split V6 cuts): global route no overflow, setup -552.9 ps after repair; detailed route 76,568, 35,898 and 31,847 violations after three passes (2 h 18 min), stopped. Trials at global route: M7 opened over the banks (T11, -1,822.5 ps), density 0.35 (T12a, 2,170,755 um in 27.7 min, -682.1 ps), critical-net mode (T13, no route changed) | T27 (c47ac74 on T24); T24 (28e7b68); T14 (5c51c9a, e7ac9f6); T8; T9; T10 to T13 (01845e4) |
+| scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,369 to 2,371 (1.001), fabric 53; every chain shifts as traced on the routed top T24 with eight copies of B9 (3,824 s in Icarus), as on T14 with B8; T19 ends each core chain 13.8 to 41.5 um from its pin | `make scan-shift` on T24 and B9 routed, on T14 and B8 (and on T8 and B7); T19 stitch log |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the routed top T24 with the routed bank B9. Before: pass on the RTL and on the routed top with the routed bank | `make four-state-netlist` on T24 and B9; `make four-state`, 40121d2; `make four-state-netlist` on T14 and B8 (and on T8 and B7) |
 | idle power | at most 15 % of full load (standard cells) | 8.6 % (5.37 of 62.38 mW) on T24 and B9, an estimate. Before: 8.5 % (5.30 of 62.59 mW), an estimate | `make power-ratios` on T24 and B9 routed; `make power-ratios` on T14 and B8 routed |
 | one-window power | at most 60 % of full load (standard cells) | 43.4 % (27.06 mW) on T24 and B9; total with macros 46.1 mW against 109.9 mW at full load (estimates). Before: 43.6 % (27.30 mW); total with macros 46.3 mW against 110.1 mW at full load (estimates) | `make power-ratios` on T24 and B9 routed; `make power-ratios` on T14 and B8 routed |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 2.083 % combined (top 1.121 % on T14's grid, bank 0.545 %), estimates on the SRAMs' typical-only power; T8's grid read 5.989 % | `make ir-combined` on S7 (bank) and a sign-off ir run of its own on T14 (`build/signoff/t14_ir`), 0e6e257 |
-| sign-off | SIGNOFF PASS at both levels | Top: S10 on T24 (routed with 132 markers) had not ended at the end of its session: lock, size, structure, design, bench, equiv, coverage, gatesim, rtl, mutants, crossings, placement, corners, power and grid pass; LVS fails on 21 shorts and drc on 2 M4 spacing markers, both at the route markers, and M5.AUX.3 no longer fails; slack, clocks, electrical, IR and routing had not ended. Before: bank: SIGNOFF PASS (S9 on B9, rebuilt from an empty build folder, about 30 minutes at 3 jobs; S7 on B8 before it). Top: S8 on T14 (about two hours at 10 jobs, its last five checks not ended): slack, electrical (slew) and drc (M5.AUX.3, since traced to the GDS merge) fail, clocks is open on port skew and clock slew; lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, LVS, grid, placement, parasitics, corners, macros, power, exceptions, constrained, sdc and ir pass. A drc run of its own on T14's GDS streamed with the renamed via cells found no M5.AUX.3 item in 69 of 434 windows (stopped for time) | S10 on T24 (d2b1b9b, partial, `build/signoff/cache_full`); S9 on B9 (586eef1); S8 on T14 (31dbebe); `build/signoff/t14_drc` |
+| sign-off | SIGNOFF PASS at both levels | Top: S11 on T24 (routed with 132 markers), whole, 2 h 37 min on 12 jobs: SIGNOFF FAIL. Pass: lock, size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants, crossings, power, grid, placement, macros, ir, parasitics, corners, exceptions, constrained, sdc, goals. Open: slack (setup -426.5 ps at SS, hold -17.8 ps at FF), electrical (975 slew pins at SS), LVS (21 shorts), drc (2 M4.S.2). Fail: routing (132 rule markers, 34 shorts, pending rows added since), clocks (port skew 101.6 ps, open; a stale row, removed since), levels (the bank's run predates the top's RTL changes), record (figures of T8). S10 on T24 had not ended. Before: bank: SIGNOFF PASS (S9 on B9, rebuilt from an empty build folder, about 30 minutes at 3 jobs; S7 on B8 before it). Top: S8 on T14 (about two hours at 10 jobs, its last five checks not ended): slack, electrical (slew) and drc (M5.AUX.3, since traced to the GDS merge) fail, clocks is open on port skew and clock slew; lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, LVS, grid, placement, parasitics, corners, macros, power, exceptions, constrained, sdc and ir pass. A drc run of its own on T14's GDS streamed with the renamed via cells found no M5.AUX.3 item in 69 of 434 windows (stopped for time) | S11 on T24 (5e6fe6c, `build/signoff/cache_full`); S9 on B9 (586eef1); S8 on T14 (31dbebe); `build/signoff/t14_drc` |
 
 ## Tools
 
@@ -129,7 +138,7 @@ IR checks. It takes about 20 minutes on 8 cores.
 | `make equiv-reach` | the issue unit, changed after the RTL freeze, proven equal to its frozen copy over every state reachable from reset (SymbiYosys) |
 | `make lockstep-fill` | the fill register, changed after the RTL freeze, run beside its frozen copy on random traffic (a simulation, not a proof) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
-| `make signoff` | every level from a clean checkout to GDS with its ECO, both whole sign-off runs, the own checks on the routed levels and the hand-off views; not yet run end to end (each of its steps has run on B7 and T8) |
+| `make signoff` | every level from a clean checkout to GDS with its ECO, both whole sign-off runs, the own checks on the routed levels and the hand-off views; not yet run end to end; summed from its steps' own runs (B9, T24, S9, S11) about 11.5 hours, peak 24.1 GB in the top's detailed route (`runs/top_backend.rst`) |
 | `make model` | the two Murphi models of the window order and the pipeline |
 | `tb/run.sh` | the twelve testbench runs in Verilator, outside signoff |
 
