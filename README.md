@@ -22,7 +22,7 @@ its frozen copy on random traffic) and ecec20b (the credit unit counts the
 windows in flight as thermometer codes, proven equal by `make
 equiv-change`). The bank is routed to GDS and signed off: its whole
 sign-off run, rebuilt from an empty build folder, ends SIGNOFF PASS (S9 on
-B9, 586eef1; S7 on B8 before it).
+B9, 586eef1; again S12 on B9 with the RTL of 8933061; S7 on B8 before it).
 
 The top built by `make` with the RTL of 5c1da21 and the flow of 28e7b68
 (T24) is routed to GDS, not clean. Its detailed route was written after
@@ -51,8 +51,8 @@ spacing markers) are open on their pending rows; routing fails on the
 route's 132 markers and 34 shorts in the issue unit's spot (pending rows
 added since), clocks on the port skew (101.6 ps against 55.6, open) and a
 stale pending row (removed since), levels because the bank's last whole
-run predates the top's RTL changes, and record on figures last recorded
-from T8.
+run predates the top's RTL changes (the bank's S12 passes since), and
+record on figures last recorded from T8.
 Moving the cells out of the marker spots in the ECO stage (T27) made the
 router rework about half the die and was stopped; it stays in the stage,
 off by default.
@@ -65,7 +65,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup +2.9 ps (`lk_set[3]` to a valid group register), hold +3.1 ps; before the ECO's buffer removal -4.7 ps on 8 of 9,851 endpoints (S4 on B7) | S9 on B9 (586eef1), S7 on B8 (b1cbf46) |
+| core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup +2.9 ps (`lk_set[3]` to a valid group register), hold +3.1 ps; before the ECO's buffer removal -4.7 ps on 8 of 9,851 endpoints (S4 on B7) | S12 on B9 (8933061), S9 on B9 (586eef1), S7 on B8 (b1cbf46) |
 | core clock, top | 1.111 ns at SS, 5 % OCV | T24 (flow of 28e7b68): placed -96.6 ps, TNS -9.5 ns; after the tree -197.0 ps; global route -425.0 ps after repair, TNS -188.4 ns, hold -21.5 ps at FF; routed, extracted: -426.5 ps, TNS -340.0 ns, hold -12.8 ps at FF. T26 (RTL and flow of ecec20b): placed -63.9 ps, TNS -1.5 ns. T21/T22 (flow of 44f0285): placed -91.4 ps, TNS -1.1 ns; after the tree -197.1 ps; global route -582.1 ps after repair (fill inputs), TNS -248.2 ns, hold -18.2 ps at FF. T19 (flow of 3992406): placed -87.9 ps, TNS -9.4 ns; after the tree -240.0 ps; global route -645.8 ps, TNS -283.4 ns, hold +20.0 ps at FF; detailed route stopped at 73 violations. T14: placed -192.1 ps; global route -382.7 ps; routed, extracted: -424.4 ps, TNS -337.4 ns, hold -13.0 ps at FF | T24 (5c1da21 RTL, 28e7b68); T26 (ecec20b, scratch); T21, T22 (5c1da21 RTL, scratch runs of the 44f0285 flow); T19 (5c1da21 RTL, 3992406 flow); T14 (5c51c9a, e7ac9f6) |
 | next-line pointer loop | one cycle | flat, both levels routed (T24, B9): -376.9 ps, bank 2 into bank 3, the capturing macro clocked 206 ps before the launching one; func setup -476.1 ps at SS, -165.9 ps at FF, hold -17.8 ps at FF; bist the same (-476.1 ps, -165.9 ps, hold -17.8 ps); shift +46.4 ps at SS, hold -9.0 ps at FF. flat, both levels placed (F8): -240.4 ps, bank 3 into bank 3 (wire and repeaters in the top 443 ps against 328, select 239 against 135, bank mux 201 against 60); the top alone placed -63.9 ps (T26). Before: flat, both levels placed: -233.8 ps, bank 3 into bank 3 (wire and repeaters in the top 426 ps against 328, select 246 against 135, drive into the bank 76 against 25, bank mux 202 against 60); the top alone, placed: -63.3 ps. Flat, both levels routed: -360.6 ps (wire and repeaters 685 ps against 328), worst setup -436.4 ps in the functional mode at SS, hold -23.6 ps at FF on the fill inputs | `make flat-timing` on T24 and B9 routed (every mode); F8 on B9 and T24 placed; F7 on B9 and T19 placed; `make flat-timing` on T14 and B8 routed |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
@@ -93,7 +93,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | idle power | at most 15 % of full load (standard cells) | 8.6 % (5.37 of 62.38 mW) on T24 and B9, an estimate. Before: 8.5 % (5.30 of 62.59 mW), an estimate | `make power-ratios` on T24 and B9 routed; `make power-ratios` on T14 and B8 routed |
 | one-window power | at most 60 % of full load (standard cells) | 43.4 % (27.06 mW) on T24 and B9; total with macros 46.1 mW against 109.9 mW at full load (estimates). Before: 43.6 % (27.30 mW); total with macros 46.3 mW against 110.1 mW at full load (estimates) | `make power-ratios` on T24 and B9 routed; `make power-ratios` on T14 and B8 routed |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 2.083 % combined (top 1.121 % on T14's grid, bank 0.545 %), estimates on the SRAMs' typical-only power; T8's grid read 5.989 % | `make ir-combined` on S7 (bank) and a sign-off ir run of its own on T14 (`build/signoff/t14_ir`), 0e6e257 |
-| sign-off | SIGNOFF PASS at both levels | Top: S11 on T24 (routed with 132 markers), whole, 2 h 37 min on 12 jobs: SIGNOFF FAIL. Pass: lock, size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants, crossings, power, grid, placement, macros, ir, parasitics, corners, exceptions, constrained, sdc, goals. Open: slack (setup -426.5 ps at SS, hold -17.8 ps at FF), electrical (975 slew pins at SS), LVS (21 shorts), drc (2 M4.S.2). Fail: routing (132 rule markers, 34 shorts, pending rows added since), clocks (port skew 101.6 ps, open; a stale row, removed since), levels (the bank's run predates the top's RTL changes), record (figures of T8). S10 on T24 had not ended. Before: bank: SIGNOFF PASS (S9 on B9, rebuilt from an empty build folder, about 30 minutes at 3 jobs; S7 on B8 before it). Top: S8 on T14 (about two hours at 10 jobs, its last five checks not ended): slack, electrical (slew) and drc (M5.AUX.3, since traced to the GDS merge) fail, clocks is open on port skew and clock slew; lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, LVS, grid, placement, parasitics, corners, macros, power, exceptions, constrained, sdc and ir pass. A drc run of its own on T14's GDS streamed with the renamed via cells found no M5.AUX.3 item in 69 of 434 windows (stopped for time) | S11 on T24 (5e6fe6c, `build/signoff/cache_full`); S9 on B9 (586eef1); S8 on T14 (31dbebe); `build/signoff/t14_drc` |
+| sign-off | SIGNOFF PASS at both levels | Top: S11 on T24 (routed with 132 markers), whole, 2 h 37 min on 12 jobs: SIGNOFF FAIL. Pass: lock, size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants, crossings, power, grid, placement, macros, ir, parasitics, corners, exceptions, constrained, sdc, goals. Open: slack (setup -426.5 ps at SS, hold -17.8 ps at FF), electrical (975 slew pins at SS), LVS (21 shorts), drc (2 M4.S.2). Fail: routing (132 rule markers, 34 shorts, pending rows added since), clocks (port skew 101.6 ps, open; a stale row, removed since), levels (the bank's run predates the top's RTL changes; S12 passes since), record (figures of T8). S10 on T24 had not ended. Before: bank: SIGNOFF PASS (S9 on B9, rebuilt from an empty build folder, about 30 minutes at 3 jobs; S7 on B8 before it). Top: S8 on T14 (about two hours at 10 jobs, its last five checks not ended): slack, electrical (slew) and drc (M5.AUX.3, since traced to the GDS merge) fail, clocks is open on port skew and clock slew; lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, LVS, grid, placement, parasitics, corners, macros, power, exceptions, constrained, sdc and ir pass. A drc run of its own on T14's GDS streamed with the renamed via cells found no M5.AUX.3 item in 69 of 434 windows (stopped for time) | S11 on T24 (5e6fe6c, `build/signoff/cache_full`); S9 on B9 (586eef1); S8 on T14 (31dbebe); `build/signoff/t14_drc` |
 
 ## Tools
 
