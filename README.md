@@ -52,7 +52,7 @@ route's 132 markers and 34 shorts in the issue unit's spot (pending rows
 added since), clocks on the port skew (101.6 ps against 55.6, open) and a
 stale pending row (removed since), levels because the bank's last whole
 run predates the top's RTL changes (the bank's S12 passes since), and
-record on figures last recorded from T8.
+record on figures last recorded from T8 (T24's are recorded since).
 Moving the cells out of the marker spots in the ECO stage (T27) made the
 router rework about half the die and was stopped; it stays in the stage,
 off by default.
@@ -93,7 +93,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | idle power | at most 15 % of full load (standard cells) | 8.6 % (5.37 of 62.38 mW) on T24 and B9, an estimate. Before: 8.5 % (5.30 of 62.59 mW), an estimate | `make power-ratios` on T24 and B9 routed; `make power-ratios` on T14 and B8 routed |
 | one-window power | at most 60 % of full load (standard cells) | 43.4 % (27.06 mW) on T24 and B9; total with macros 46.1 mW against 109.9 mW at full load (estimates). Before: 43.6 % (27.30 mW); total with macros 46.3 mW against 110.1 mW at full load (estimates) | `make power-ratios` on T24 and B9 routed; `make power-ratios` on T14 and B8 routed |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 2.083 % combined (top 1.121 % on T14's grid, bank 0.545 %), estimates on the SRAMs' typical-only power; T8's grid read 5.989 % | `make ir-combined` on S7 (bank) and a sign-off ir run of its own on T14 (`build/signoff/t14_ir`), 0e6e257 |
-| sign-off | SIGNOFF PASS at both levels | Top: S11 on T24 (routed with 132 markers), whole, 2 h 37 min on 12 jobs: SIGNOFF FAIL. Pass: lock, size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants, crossings, power, grid, placement, macros, ir, parasitics, corners, exceptions, constrained, sdc, goals. Open: slack (setup -426.5 ps at SS, hold -17.8 ps at FF), electrical (975 slew pins at SS), LVS (21 shorts), drc (2 M4.S.2). Fail: routing (132 rule markers, 34 shorts, pending rows added since), clocks (port skew 101.6 ps, open; a stale row, removed since), levels (the bank's run predates the top's RTL changes; S12 passes since), record (figures of T8). S10 on T24 had not ended. Before: bank: SIGNOFF PASS (S9 on B9, rebuilt from an empty build folder, about 30 minutes at 3 jobs; S7 on B8 before it). Top: S8 on T14 (about two hours at 10 jobs, its last five checks not ended): slack, electrical (slew) and drc (M5.AUX.3, since traced to the GDS merge) fail, clocks is open on port skew and clock slew; lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, LVS, grid, placement, parasitics, corners, macros, power, exceptions, constrained, sdc and ir pass. A drc run of its own on T14's GDS streamed with the renamed via cells found no M5.AUX.3 item in 69 of 434 windows (stopped for time) | S11 on T24 (5e6fe6c, `build/signoff/cache_full`); S9 on B9 (586eef1); S8 on T14 (31dbebe); `build/signoff/t14_drc` |
+| sign-off | SIGNOFF PASS at both levels | Top: S11 on T24 (routed with 132 markers), whole, 2 h 37 min on 12 jobs: SIGNOFF FAIL. Pass: lock, size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants, crossings, power, grid, placement, macros, ir, parasitics, corners, exceptions, constrained, sdc, goals. Open: slack (setup -426.5 ps at SS, hold -17.8 ps at FF), electrical (975 slew pins at SS), LVS (21 shorts), drc (2 M4.S.2). Fail: routing (132 rule markers, 34 shorts, pending rows added since), clocks (port skew 101.6 ps, open; a stale row, removed since), levels (the bank's run predates the top's RTL changes; S12 passes since), record (figures of T8; T24's recorded since by S11r). S10 on T24 had not ended. Before: bank: SIGNOFF PASS (S9 on B9, rebuilt from an empty build folder, about 30 minutes at 3 jobs; S7 on B8 before it). Top: S8 on T14 (about two hours at 10 jobs, its last five checks not ended): slack, electrical (slew) and drc (M5.AUX.3, since traced to the GDS merge) fail, clocks is open on port skew and clock slew; lock, size, design, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, LVS, grid, placement, parasitics, corners, macros, power, exceptions, constrained, sdc and ir pass. A drc run of its own on T14's GDS streamed with the renamed via cells found no M5.AUX.3 item in 69 of 434 windows (stopped for time) | S11 on T24 (5e6fe6c, `build/signoff/cache_full`); S9 on B9 (586eef1); S8 on T14 (31dbebe); `build/signoff/t14_drc` |
 
 ## Tools
 
