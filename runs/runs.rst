@@ -90,6 +90,7 @@ T31   uop_cache T30, net weight 5             placed       -134.3    -21,875    
 T32   uop_cache ecec20b, region without group global       -578.5    -483,984   n/a       n/a      n/a   n/a    n/a
 T33   uop_cache ecec20b, region with group    global       stopped   n/a        n/a       n/a      n/a   n/a    n/a
 T34   uop_cache T29, incremental pass         placed       -221.0    -146,038   -12.6     n/a      n/a   n/a    n/a
+T35   uop_cache ecec20b, pointer select       placed       -80.7     -7,102     +7.1      n/a      n/a   n/a    n/a
 F9    both      B9 and T26 placed             placed, flat -297.8    -113,577   +33.1     n/a      n/a   n/a    n/a
 B10   uop_bank  B9's flow, lookup 850 ps      placed       -43.5     -1,104     +0.7      n/a      n/a   n/a    n/a
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
@@ -199,14 +200,15 @@ stopped in the router's first pass. T28 is ``make`` with
 unit's supply via columns blocked before legalisation (not committed); its
 repair stage stopped on the placement check, and its row is that stage's
 report before the check.
-T29 to T34 are placement trials in scratch folders on four threads from
+T29 to T35 are placement trials in scratch folders on four threads from
 T26's synthesis and floorplan, none kept: the issue unit moved to the
 middle of the loop pins after global placement (T29), the lookups' select
 in a module of its own kept through synthesis (T30, not committed; T31 the
 same with a placer option that changed nothing), a placement region for
 the issue unit that the placer ignored (T32, its row the global placement's
 report) or stopped on (T33), and T29's move followed by an incremental
-global placement (T34). F9 is the flat timing of B9's and T26's placed
+global placement (T34), and a select module for the banks' pointers
+alone (T35, not committed). F9 is the flat timing of B9's and T26's placed
 netlists. B10 is a scratch bank placed with the ``lk_`` input budget at 850
 ps, not kept.
 Hold in the placed
@@ -223,4 +225,4 @@ flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6 to B8, S2 to S7), `Top routing and back end <top_backend.rst>`_ (T5 to
-T34, F8, F9, B10, S10, S11).
+T35, F8, F9, B10, S10, S11).

@@ -35,7 +35,7 @@ the top at -63.9 ps (T26, scratch), 7.9 ps short of the target, on the
 pointer loop and the issue unit's paths into the banks. T24 has not been
 rebuilt on it. Moving the issue unit to the middle of the spine after
 global placement (T29, T34), a placement region for it (T32, T33) and a
-select module of its own (T30) all placed worse, at -134.3 to -221.0 ps,
+select module of its own (T30, T35) all placed worse, at -80.7 to -221.0 ps,
 and none is kept: the unit's place is held by the register loop with the
 fetch-target queue at the west edge as well as by the pointer loop. The
 last top with a clean route and a whole sign-off run is
