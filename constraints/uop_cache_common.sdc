@@ -7,6 +7,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# slew limit, banks' input pins included
+# The bank's views carry no transition limit on their inputs, and their arcs
+# hold at the port driver's slew only. Without a design limit the repair left
+# nets into bank pins at up to 1.8 ns. The value is the cell library's own.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
