@@ -93,6 +93,15 @@ T34   uop_cache T29, incremental pass         placed       -221.0    -146,038   
 T35   uop_cache ecec20b, pointer select       placed       -80.7     -7,102     +7.1      n/a      n/a   n/a    n/a
 F9    both      B9 and T26 placed             placed, flat -297.8    -113,577   +33.1     n/a      n/a   n/a    n/a
 B10   uop_bank  B9's flow, lookup 850 ps      placed       -43.5     -1,104     +0.7      n/a      n/a   n/a    n/a
+T36   uop_cache 680ee88, new machine          placed       -63.9     -1,525     +7.7      n/a      n/a   42,899 5,415.5
+F10   both      B9 and T36 placed             placed, flat -297.8    -113,577   +33.1     n/a      n/a   n/a    n/a
+T37   uop_cache T36, 320 ps, loop pins 80 ps  placed       -68.2     -844       +8.0      n/a      n/a   46,118 5,761.6
+F12   both      B9 and T37 placed             placed, flat -217.9    -108,460   +32.7     n/a      n/a   n/a    n/a
+T38   uop_cache T36, slew limit 320 ps        placed       -48.1     -2,538     +8.6      n/a      n/a   45,916 5,720.4
+F11   both      B9 and T38 placed             placed, flat -212.2    -119,380   +32.7     n/a      n/a   n/a    n/a
+T39   uop_cache 11ec19f, make                 placed       -48.1     -2,538     +8.6      n/a      n/a   45,916 5,720.4
+T40   uop_cache T38, setup margin 60 ps       placed       -48.1     -2,207     +8.6      n/a      n/a   45,914 5,720.4
+B11   uop_bank  valid bits after the edge     placed       -119.2    -2,897     +6.6      n/a      n/a   17,746 2,813.4
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -211,6 +220,15 @@ global placement (T34), and a select module for the banks' pointers
 alone (T35, not committed). F9 is the flat timing of B9's and T26's placed
 netlists. B10 is a scratch bank placed with the ``lk_`` input budget at 850
 ps, not kept.
+T36 is ``make`` from an empty build folder on a new machine with the RTL
+and flow of 680ee88, on B9 rebuilt the same way, and reproduces T26; F10
+is its flat timing. T37, T38 and T40 are scratch placements from T36's
+floorplan on four threads with a slew limit added to the top's
+constraints (T37 also 80 ps on the ``lk_`` pins through a scratch copy of
+the bank's views, T40 also a 60 ps setup margin in the repair), and F11
+and F12 the flat timing of T38 and T37. T39 is ``make`` with T38's limit
+committed. B11 is a scratch bank with the line valid bits read after the
+edge and the ``lk_`` budget at 880 ps, not kept.
 Hold in the placed
 rows of T17 to T19 is at FF with ideal clocks; in the global-route rows it
 is at FF after repair (``runs/top_backend.rst``).
@@ -225,4 +243,5 @@ flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6 to B8, S2 to S7), `Top routing and back end <top_backend.rst>`_ (T5 to
-T35, F8, F9, B10, S10, S11).
+T35, F8, F9, B10, S10, S11), `Slew limit at the bank pins
+<top_slew.rst>`_ (T36 to T40, F10 to F12, B11).
