@@ -82,7 +82,7 @@ CACHE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
   WORK_HOME=$(CURDIR)/$(CACHE)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 CACHE_SDC = constraints/uop_cache_func.sdc constraints/uop_cache_common.sdc
 CACHE_RTL = $(addprefix rtl/,uop_pkg.sv uop_sync.sv uop_reset_sync.sv uop_clock_gate.sv uop_ahb_slave.sv \
-  uop_ctrl_regs.sv uop_ctrl.sv uop_bist_seq.sv uop_tap.sv uop_fetch_queue.sv uop_issue.sv uop_response_xbar.sv \
+  uop_ctrl_regs.sv uop_ctrl.sv uop_bist_seq.sv uop_tap.sv uop_fetch_queue.sv uop_pointer_select.sv uop_issue.sv uop_response_xbar.sv \
   uop_check.sv uop_align.sv uop_fill_dist.sv uop_credit.sv uop_cache.sv)
 
 cache-synth: $(CACHE)/1_synth.v
@@ -278,13 +278,13 @@ equiv-change-fault:
 # pointer 1 no longer yields to pointer 0 in one bank
 .PHONY: equiv-reach equiv-reach-fault
 equiv-reach:
-	scripts/equiv_reach.sh uop_issue
+	scripts/equiv_reach.sh uop_issue rtl/uop_issue.sv rtl/uop_pointer_select.sv
 
 equiv-reach-fault:
 	mkdir -p build/equiv
-	sed 's/ \& nl_ptr0\[from\]\[PTR_W-1 -: BANK_W\] != BANK_W.(b)}});/}});/' rtl/uop_issue.sv > build/equiv/issue_fault.sv
-	! cmp -s rtl/uop_issue.sv build/equiv/issue_fault.sv
-	if scripts/equiv_reach.sh uop_issue build/equiv/issue_fault.sv; then \
+	sed 's/ \& nl_ptr0\[from\]\[PTR_W-1 -: BANK_W\] != BANK_W.(b)}});/}});/' rtl/uop_pointer_select.sv > build/equiv/select_fault.sv
+	! cmp -s rtl/uop_pointer_select.sv build/equiv/select_fault.sv
+	if scripts/equiv_reach.sh uop_issue rtl/uop_issue.sv build/equiv/select_fault.sv; then \
 	  echo "the proof passed an issue unit whose pointer 1 does not yield"; exit 1; fi
 
 # the fill register changed after the freeze to load whenever it is free: random traffic through it and its frozen

@@ -16,6 +16,7 @@
     "rtl/uop_bist_seq.sv",
     "rtl/uop_tap.sv",
     "rtl/uop_fetch_queue.sv",
+    "rtl/uop_pointer_select.sv",
     "rtl/uop_issue.sv",
     "rtl/uop_response_xbar.sv",
     "rtl/uop_check.sv",

@@ -489,6 +489,25 @@ Changes after the freeze:
 Both changes came in one commit, and the bench, coverage, mutant and
 four-state checks were run on it (``runs/top_backend.rst``, T18).
 
+* ecec20b, the credit unit (``uop_credit``): the windows in flight are
+  counted as thermometer codes merged by AND-OR and checked against
+  thresholds of the credit register, in place of ripple adders and a
+  compare. Reason: the top's worst placed path (T19, T21) ran through those
+  adders into the issue unit. ``make equiv-change`` proves the module equal
+  to its frozen copy.
+* The issue unit's select from the banks' pointers, with the address-driven
+  request's yield to a live pointer, is a module of its own
+  (``uop_pointer_select``), kept through synthesis. The issue unit gives it
+  the early sources, the request and the stall terms already formed from
+  registers. Reason: mapped inside the issue unit, the select and the yield
+  were chained behind the unit's register paths, and the flat pointer loop
+  of both placed levels (F11) ran from ``nl_valid`` through
+  ``request_issued`` into the banks' ``lk_set``. Mapped alone, the depth
+  from the ``nl_`` inputs to the ``lk_`` outputs fell from 329 to 207 ps
+  (unplaced). ``make equiv-reach`` proves the issue unit with the module
+  equal to its frozen copy over every reachable state, and the proof fails
+  on a module whose pointer 1 does not yield.
+
 The bank's floorplan stage sizes the core from the synthesised netlist: the
 standard cells (2,321.2 um2) and the six macros (6,692.6 um2) over 54 % give
 the core area, which is then laid out as a rectangle of 3:2 with its height a

@@ -89,8 +89,6 @@ module uop_issue
   logic                    request_issued;
   logic                    youngest_missed;
 
-  logic [BANKS-1:0]        select0;
-  logic [BANKS-1:0]        select1;
   logic [BANKS-1:0]        select_request;
 
   // pointer sources, gated from registers
@@ -161,62 +159,50 @@ module uop_issue
   assign request_issued = request_valid & !ptr_valid;
   assign redirect_issued = redirect_pending & request_valid;
 
-  // One-hot bank selects, decoded for each source bank before the OR over the
-  // sources, so that only the nl_ inputs are late and each bank's enable is
-  // one AND-OR of them; the stall conditions come from registers.
-  logic [BANKS-1:0] read_ok0;
-  logic [BANKS-1:0] read_ok1;
+  // Requests that are known from registers: the early sources and the
+  // address-driven request, one-hot by bank. The late select over the nl_
+  // inputs is a module of its own, kept through synthesis so that it is
+  // mapped for the depth from those inputs.
+  logic [BANKS-1:0]          read_ok0;
+  logic [BANKS-1:0]          read_ok1;
+  logic [BANKS-1:0]          early0;
+  logic [BANKS-1:0]          early1;
+  logic [BANKS-1:0]          early_en;
+  logic [BANKS-1:0][SET_W:0] early_line;
+  logic [BANKS-1:0]          request_ready;
 
   assign read_ok0 = read_select & {BANKS{issue_ok0}};
   assign read_ok1 = read_select & {BANKS{issue_ok1}};
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      select0[b] = early_valid && issue_ok0 && early_ptr0[PTR_W-1 -: BANK_W] == BANK_W'(b);
-      select1[b] = early_valid && issue_ok1 && early_ptr1[PTR_W-1 -: BANK_W] == BANK_W'(b);
-      for (int from = 0; from < BANKS; from++) begin
-        select0[b] = select0[b] | (read_ok0[from] & nl_valid[from] & (nl_ptr0[from][PTR_W-1 -: BANK_W] == BANK_W'(b)));
-        select1[b] = select1[b] | (read_ok1[from] & nl_valid[from] & (nl_ptr1[from][PTR_W-1 -: BANK_W] == BANK_W'(b)));
-      end
-      select_request[b] = request_issued && request_bank == BANK_W'(b);
-    end
-  end
-
-  // Set and way as one AND-OR over the source banks' pointers, with no OR over the sources ahead of them.
-  // youngest is one-hot or zero, so a single source bank is read in a cycle, and pointer 1 of that source
-  // yields where its pointer 0 names the same bank.
-  logic [BANKS-1:0] early0;
-  logic [BANKS-1:0] early1;
-  logic [BANKS-1:0] live0;
-  logic [BANKS-1:0] live1;
-
-  assign live0 = read_ok0 & nl_valid;
-  assign live1 = read_ok1 & nl_valid;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
       early0[b] = early_valid && issue_ok0 && early_ptr0[PTR_W-1 -: BANK_W] == BANK_W'(b);
       early1[b] = early_valid && issue_ok1 && early_ptr1[PTR_W-1 -: BANK_W] == BANK_W'(b);
-      lk_en[b] = select0[b] | select1[b] | select_request[b];
-      lk_set[b] = (early_ptr0[SET_W:1] & {SET_W{early0[b]}})
-                | (early_ptr1[SET_W:1] & {SET_W{early1[b] & !early0[b]}})
-                | (request_set & {SET_W{select_request[b]}});
-      lk_way[b] = (early_ptr0[0] & early0[b])
-                | (early_ptr1[0] & early1[b] & !early0[b])
-                | (request_way & select_request[b]);
-      for (int from = 0; from < BANKS; from++) begin
-        lk_set[b] = lk_set[b]
-                  | (nl_ptr0[from][SET_W:1] & {SET_W{live0[from] & nl_ptr0[from][PTR_W-1 -: BANK_W] == BANK_W'(b)}})
-                  | (nl_ptr1[from][SET_W:1] & {SET_W{live1[from] & nl_ptr1[from][PTR_W-1 -: BANK_W] == BANK_W'(b)
-                                                     & nl_ptr0[from][PTR_W-1 -: BANK_W] != BANK_W'(b)}});
-        lk_way[b] = lk_way[b]
-                  | (nl_ptr0[from][0] & live0[from] & nl_ptr0[from][PTR_W-1 -: BANK_W] == BANK_W'(b))
-                  | (nl_ptr1[from][0] & live1[from] & nl_ptr1[from][PTR_W-1 -: BANK_W] == BANK_W'(b)
-                     & nl_ptr0[from][PTR_W-1 -: BANK_W] != BANK_W'(b));
-      end
-      lk_by_addr[b] = select_request[b];
+      early_en[b] = early0[b] | early1[b];
+      early_line[b] = (early_ptr0[SET_W:0] & {(SET_W + 1){early0[b]}})
+                    | (early_ptr1[SET_W:0] & {(SET_W + 1){early1[b] & !early0[b]}});
+      request_ready[b] = request_valid && !early_valid && request_bank == BANK_W'(b);
     end
   end
+
+  uop_pointer_select u_select (
+    .nl_valid       (nl_valid),
+    .nl_ptr0        (nl_ptr0),
+    .nl_ptr1        (nl_ptr1),
+    .read_select    (read_select),
+    .read_ok0       (read_ok0),
+    .read_ok1       (read_ok1),
+    .early_en       (early_en),
+    .early_line     (early_line),
+    .request_ready  (request_ready),
+    .request_line   ({request_set, request_way}),
+    .lk_en          (lk_en),
+    .lk_set         (lk_set),
+    .lk_way         (lk_way),
+    .select_request (select_request)
+  );
+
+  assign lk_by_addr = select_request;
 
   // lookups in RD
   always_ff @(posedge clk) begin

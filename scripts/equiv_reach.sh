@@ -2,12 +2,14 @@
 # Sequential equivalence of one RTL module against its copy at the RTL freeze (commit 40121d2), from a reset
 # cycle over every reachable state (SymbiYosys, abc pdr), for a change that relies on a property of the
 # reachable states, which the inductive check of equiv_change.sh cannot use. The comparison module is
-# tb/formal/MODULE_equiv.sv. Usage: scripts/equiv_reach.sh MODULE [CHANGED_FILE]
+# tb/formal/MODULE_equiv.sv. Usage: scripts/equiv_reach.sh MODULE [CHANGED_FILE [SUBMODULE_FILE...]]
 # It fails on a counterexample, an undecided proof, a missing file and a tool error.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 module=$1
 changed=${2:-rtl/$module.sv}
+shift $(( $# < 2 ? $# : 2 ))
+submodules=("$@")
 out=build/equiv/${module}_reach
 rm -rf "$out"
 mkdir -p "$out"
@@ -15,6 +17,11 @@ git show "40121d2:rtl/$module.sv" | sed "s/^module $module\b/module ${module}_fr
 grep -q "^module ${module}_frozen" "$out/frozen.sv"
 cp rtl/uop_pkg.sv "tb/formal/${module}_equiv.sv" "$out/"
 cp "$changed" "$out/changed.sv"
+extra=""
+for file in "${submodules[@]}"; do
+  cp "$file" "$out/"
+  extra="$extra $(basename "$file")"
+done
 cat > "$out/equiv.sby" <<SBY
 [options]
 mode prove
@@ -23,7 +30,7 @@ mode prove
 abc pdr
 
 [script]
-read_slang uop_pkg.sv frozen.sv changed.sv ${module}_equiv.sv --top ${module}_equiv
+read_slang uop_pkg.sv frozen.sv${extra} changed.sv ${module}_equiv.sv --top ${module}_equiv
 prep -top ${module}_equiv
 
 [files]
@@ -31,6 +38,7 @@ uop_pkg.sv
 frozen.sv
 changed.sv
 ${module}_equiv.sv
+$(printf "%s\n" ${extra})
 SBY
 cd "$out"
 timeout 1200 sby -f equiv.sby > sby.log 2>&1 || true

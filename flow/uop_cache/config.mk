@@ -18,6 +18,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   uop_bist_seq.sv \
   uop_tap.sv \
   uop_fetch_queue.sv \
+  uop_pointer_select.sv \
   uop_issue.sv \
   uop_response_xbar.sv \
   uop_check.sv \
@@ -32,6 +33,8 @@ export ASAP7_USE_VT = RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# the pointer select is mapped on its own, so that its depth from the banks' pointers is minimised
+export SYNTH_KEEP_MODULES = uop_pointer_select$$uop_cache.u_issue.u_select
 
 # bank views from the placed partition, without the unbuilt clock tree's arcs
 export ADDITIONAL_LEFS = $(BANK_DIR)/uop_bank.lef
@@ -53,7 +56,9 @@ export EDGE_STRIP_Y = 5.4
 
 # placement
 export PLACE_DENSITY = 0.60
-export SETUP_SLACK_MARGIN = 20
+# The bank's views hold each setup arc at the port driver's slew, and the flat timing of both placed levels reads
+# the pointer loop about 150 ps worse than the top alone does, so the repair aims well past zero.
+export SETUP_SLACK_MARGIN = 60
 
 # routing, M1 to M7 at the top, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
