@@ -102,6 +102,13 @@ F11   both      B9 and T38 placed             placed, flat -212.2    -119,380   
 T39   uop_cache 11ec19f, make                 placed       -48.1     -2,538     +8.6      n/a      n/a   45,916 5,720.4
 T40   uop_cache T38, setup margin 60 ps       placed       -48.1     -2,207     +8.6      n/a      n/a   45,914 5,720.4
 B11   uop_bank  valid bits after the edge     placed       -119.2    -2,897     +6.6      n/a      n/a   17,746 2,813.4
+T41   uop_cache T39 with a select module      placed       -62.2     -710       +7.2      n/a      n/a   45,966 5,788.3
+F13   both      B9 and T41 placed             placed, flat -198.8    -90,305    +32.0     n/a      n/a   n/a    n/a
+T42   uop_cache T41, repair margin 60 ps      placed       -48.4     -578       +7.2      n/a      n/a   45,968 5,791.7
+F14   both      B9 and T42 placed             placed, flat -184.1    -78,327    +32.0     n/a      n/a   n/a    n/a
+T43   uop_cache bd94afb, make                 placed       -48.4     -578       +7.2      n/a      n/a   45,968 5,791.7
+F15   both      B9 and T43 placed             placed, flat -184.1    -78,327    +32.0     n/a      n/a   n/a    n/a
+T44   uop_cache T41, copy of redirect_first   placed       -184.2    -18,678    +7.3      n/a      n/a   45,751 5,759.9
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -229,6 +236,11 @@ the bank's views, T40 also a 60 ps setup margin in the repair), and F11
 and F12 the flat timing of T38 and T37. T39 is ``make`` with T38's limit
 committed. B11 is a scratch bank with the line valid bits read after the
 edge and the ``lk_`` budget at 880 ps, not kept.
+T41, T42 and T44 are scratch runs on four threads with the pointer select
+in a module of its own, from synthesis (T41, T44) or from T41's stitched
+placement (T42, repair margin 60 ps); T44 adds a copy of
+``redirect_first`` beside the credit unit, not kept. F13 and F14 are their
+flat timing. T43 is ``make`` on bd94afb and F15 its flat timing.
 Hold in the placed
 rows of T17 to T19 is at FF with ideal clocks; in the global-route rows it
 is at FF after repair (``runs/top_backend.rst``).
@@ -244,4 +256,4 @@ routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6 to B8, S2 to S7), `Top routing and back end <top_backend.rst>`_ (T5 to
 T35, F8, F9, B10, S10, S11), `Slew limit at the bank pins
-<top_slew.rst>`_ (T36 to T40, F10 to F12, B11).
+<top_slew.rst>`_ (T36 to T44, F10 to F15, B11).

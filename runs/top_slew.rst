@@ -1,5 +1,5 @@
-Slew limit at the bank pins
-===========================
+Slew limit at the bank pins and the pointer select
+==================================================
 
 T36 is the top rebuilt by ``make`` on a new machine from an empty build
 folder, with the RTL and flow of 680ee88 on the bank rebuilt the same way
@@ -109,3 +109,85 @@ ABC kept the marked nets as outputs but still mapped their loads from its
 own internal nodes, so the kept terms did not bound the OR tree. OpenROAD's
 ``restructure -target timing`` on the same netlist discarded every
 resynthesis run (``RMP-0004``).
+
+Pointer select in a module of its own
+-------------------------------------
+
+F11's loop path runs from bank 3's ``nl_valid`` through the issue unit's
+``ptr_valid`` and ``request_issued`` into bank 2's ``lk_set``, eight gates
+and two buffers after the pointer, because the address-driven request
+yields to a live pointer and the mapper had chained that yield behind the
+unit's register paths::
+
+    37.8  562.6 v u_issue/_2000_/Y (AND2x4_ASAP7_75t_SL)
+    30.6  615.1 v u_issue/_2005_/Y (OR4x1_ASAP7_75t_SL)
+    34.3  649.4 v u_issue/_2012_/Y (OA21x2_ASAP7_75t_SL)
+    14.8  667.0 ^ u_issue/_2021_/Y (NOR2x2_ASAP7_75t_SL)
+    41.0  708.2 ^ u_issue/_2472_/Y (OA211x2_ASAP7_75t_SL)
+    40.3  752.2 ^ u_issue/place9577/Y (BUFx2_ASAP7_75t_SL)
+    25.8  778.4 ^ u_issue/_2668_/Y (AND2x2_ASAP7_75t_SL)
+    31.9  810.4 ^ u_issue/place9489/Y (BUFx2_ASAP7_75t_R)
+    29.7  840.1 ^ u_issue/_2776_/Y (AO21x1_ASAP7_75t_R)
+    42.0  882.1 ^ u_issue/_2777_/Y (OR3x2_ASAP7_75t_SL)
+
+The select over the banks' pointers and the request's yield (``read_live``
+over the pointer sources) now form a module of their own,
+``uop_pointer_select``, kept through synthesis. The issue unit gives it
+only terms formed from registers: the early sources' enables and lines,
+the request one-hot by bank with its line, and the stall-gated source
+selects. T30 and T35 had kept a select without the request's yield. Mapped
+alone the module's depth from the ``nl_`` inputs to the ``lk_`` outputs is
+207.3 ps unplaced, against 329.1 ps for the issue unit of T36.
+
+T41 places it from synthesis with the flow of 11ec19f. In the top alone
+the loop's paths from the pointers then meet (+18.1 ps), those from
+``nl_valid`` miss by 15.3 ps, and the worst paths
+run from the fetch-target queue's ``redirect_first`` through the credit
+compare and the early terms into bank 7 (-62.2 ps). Its flat loop reads
+-169.3 ps (F13). T42 repeats T41's repair with a setup margin of 60 ps in
+place of 20, since the flat timing reads the loop about 150 ps worse than
+the top alone: it places at -48.4 ps with TNS -0.6 ns, and the flat loop
+reads -184.1 ps (F14). The margin is kept. T43 is ``make`` on bd94afb and
+reproduces T42 to the digit, and F15, its flat timing (``make
+cache-flat-timing``), reproduces F14; at FF the flat timing reads +113.4 ps
+of setup and +9.5 ps of hold. ``runs/uop_cache_placed.png`` shows T43.
+
+T44 tries to shorten the paths from ``redirect_first`` with a copy of that
+flop beside the credit unit, fed from the same capture condition, on T41's
+flow. It placed at -184.2 ps (TNS -18.7 ns): the worst path now came from
+the check stage across a chain of repeaters through the credit compare, so
+the copy is not kept.
+
+==================================== ========= ========= ========= =========
+top placed, at SS                    T39       T41       T42       T44
+==================================== ========= ========= ========= =========
+select module                        no        yes       yes       yes
+repair margin                        20 ps     20 ps     60 ps     20 ps
+WNS                                  -48.1 ps  -62.2 ps  -48.4 ps  -184.2 ps
+TNS                                  -2.5 ns   -0.7 ns   -0.6 ns   -18.7 ns
+hold at FF                           +8.6 ps   +7.2 ps   +7.2 ps   +7.3 ps
+own cells                            45,916    45,966    45,968    45,751
+SLVT                                 28.0 %    28.9 %    29.5 %    29.7 %
+flat worst                           -212.2 ps -198.8 ps -184.1 ps n/a
+flat pointer loop                    -203.1 ps -169.3 ps -184.1 ps n/a
+==================================== ========= ========= ========= =========
+
+F14's loop, bank 3 into bank 3, against the budget:
+
+======================================= ========= =========
+stage                                   F14 (ps)  budget
+======================================= ========= =========
+metadata read, clock to data            239.8     240
+way mux in the launching bank           74.8      45
+wire and repeaters in the top           445.7     328
+pointer select, enable and set          186.9     135
+drive to the ``lk_`` pins               66.7      25
+fill and collar mux in the bank         196.3     60
+macro address setup                     50.0      55
+slack against 1,111                     -184.1
+======================================= ========= =========
+
+The select is now within 52 ps of its budget. The loop's remaining miss
+lies in the wire (about 120 ps over, the issue unit sitting west of the
+loop pins' middle), the bank's own address mux (about 135 ps over) and the
+drive into the bank.
