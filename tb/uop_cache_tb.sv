@@ -1634,7 +1634,7 @@ module uop_cache_tb;
     int    loop_banks[6][3] = '{'{7, 3, 5}, '{0, 1, 2}, '{0, 1, 3}, '{0, 4, 5}, '{1, 4, 6}, '{2, 6, 7}};
     int    idle_banks[$];
     int    shared_set;
-    int    elder_steps[$] = '{1, 4};
+    int    elder_steps[$] = '{1, 4, 7};
     int    alternate_banks[$] = '{0, 1, 3, 2};
     int    elder;
     int    sweep;
@@ -1809,8 +1809,11 @@ module uop_cache_tb;
     end
 
     // full load from every bank
-    // Each bank gives the pointers of two loops, as the youngest lookup of
-    // every pair, with the elder lookup one and then four banks above it.
+    // Each bank gives the pointers of three loops, as the youngest lookup of
+    // every pair, with the elder lookup one, four and seven banks above it.
+    // Steps of one and seven put pointer 0 in both banks beside the
+    // youngest, so for every bank it also names the bank that differs from
+    // it in bit 0 alone.
     // Every other bank then takes fills in some phase while this bank's
     // pointers issue the pairs. Each phase sends twice FILL_DEPTH fills to
     // every idle bank, so a fill buffer cannot hide a bank that is enabled
