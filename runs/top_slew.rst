@@ -191,3 +191,21 @@ The select is now within 52 ps of its budget. The loop's remaining miss
 lies in the wire (about 120 ps over, the issue unit sitting west of the
 loop pins' middle), the bank's own address mux (about 135 ps over) and the
 drive into the bank.
+
+Two trials on the drive into the bank
+-------------------------------------
+
+T45 repeats T43's repair with a limit of 80 ps on the loop's ``lk_`` pins
+(as T37, through a scratch copy of the routed bank's views). The top placed
+at -64.1 ps (TNS -1.1 ns), and in the flat timing (F16, -184.8 ps on the
+loop) the drive into the bank fell from 66.7 to 31.6 ps and the bank's mux
+from 196.3 to 183.2 ps, while the wire and repeaters rose from 445.7 to
+497.0 ps. Not kept.
+
+B12, a scratch bank with the ``lk_`` budget at 830 ps and an 80 ps input
+transition on the loop's ``lk_`` pins in place of the port driver, placed
+at -24.1 ps (TNS -0.5 ns, 18,281 cells, 15.1 % SLVT). Its path from
+``lk_set[3]`` to a data macro's address takes 190.3 ps after the pin
+against B9's 204.7 ps, and the worst paths are ``nl_valid`` (-24.1 ps) and
+the valid group's capture (-22.5 ps). It was not routed or signed off, and
+the bank's budgets stay as the specification derives them.
