@@ -186,10 +186,16 @@ stream               targets that differ from the predicted line only in     R2,
                      re-issue; the second line of a trained 8-line loop
                      replaced by a line whose place differs in one pointer
                      bit, for each of the ten bits, and put back, in a loop
-                     over seven banks and in one held in bank 0; random
-                     traffic with redirects, wrong banks, duplicate fills
-                     and four lines per set, ending without a redirect
-                     (``+seed``)
+                     over seven banks and in one held in bank 0; full load
+                     with pairs in every bank and the elder one, four and
+                     seven banks above, at two windows per cycle with a
+                     fill every cycle and no re-issue; for every source
+                     bank and every other target bank, a trained loop in
+                     which the source's line names a pair in the target's
+                     bit-0 neighbour and the target, with no re-issue;
+                     random traffic with redirects, wrong banks, duplicate
+                     fills and four lines per set, ending without a
+                     redirect (``+seed``)
 parity               ``+meta_parity_fault=u_bank2.u_meta0``; the line in
                      the failing way must miss and be refilled
 resets               ``rst_n`` alone in mid-traffic followed by a target, a  R5, R6,

@@ -1635,6 +1635,8 @@ module uop_cache_tb;
     int    idle_banks[$];
     int    shared_set;
     int    elder_steps[$] = '{1, 4, 7};
+    int    pair_banks[$];
+    int    pair_set;
     int    alternate_banks[$] = '{0, 1, 3, 2};
     int    elder;
     int    sweep;
@@ -1643,7 +1645,7 @@ module uop_cache_tb;
     int    windows;
     int    span;
     int    fills;
-    $display("stream: aliases in bank and set, training against fills, credits, late targets, banks beside a loop, full load from every bank, pairs from banks 0 and 3, random traffic");
+    $display("stream: aliases in bank and set, training against fills, credits, late targets, banks beside a loop, full load from every bank, pairs named from another bank, pairs from banks 0 and 3, random traffic");
 
     // targets that differ from the predicted line only in set or in bank
     start_line = line_at(2, 24, 'h4000, 0);
@@ -1859,6 +1861,41 @@ module uop_cache_tb;
       end
     end
     background_banks = '{2, 3, 4, 5, 6, 7};
+
+    // pairs named from another bank
+    // The sweep above takes every pair from the bank that pointer 1 names.
+    // Here the line in bank source names a pair in banks target ^ 1 and
+    // target, for every source other than target, and with three lines in the
+    // loop every line gives the pointers in turn. Where source is target ^ 1
+    // the first two lines share a bank, and the conflict leaves the first
+    // line as the only source. A line in bank k goes to set
+    // 8 * ((k + 6) % 8) + 4, or the set after it, where no line fetched
+    // elsewhere in this run is placed.
+    for (int source = 0; source < BANKS; source++) begin
+      for (int target = 0; target < BANKS; target++) begin
+        if (source == target)
+          continue;
+        sweep = BANKS * source + target;
+        pair_banks = '{source, target ^ 1, target};
+        loop.delete();
+        foreach (pair_banks[k]) begin
+          pair_set = 8 * ((pair_banks[k] + 6) % BANKS) + 4;
+          if (k == 1 && source == (target ^ 1))
+            pair_set++;
+          loop.push_back(line_at(pair_banks[k], pair_set, 'h4e00 + 4 * sweep + k, (sweep + k) % 16));
+        end
+        fill_lines(loop);
+        start_loop(loop);
+        stream_until(loop, 8 * loop.size(), 1000, "pairs named from another bank, training");
+        fork
+          read_reissues(reissues);
+          stream_for(loop, 8);
+        join
+        stream_for(loop, 16);
+        wait_drained(1000, "pairs named from another bank");
+        expect_reissues(reissues, $sformatf("pairs in banks %0d and %0d named from bank %0d", target ^ 1, target, source));
+      end
+    end
 
     // pairs from banks 0 and 3 in turn
     // A core reset first clears the replacement bits, so that every line is
