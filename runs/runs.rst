@@ -112,6 +112,8 @@ T44   uop_cache T41, copy of redirect_first   placed       -184.2    -18,678    
 T45   uop_cache T43, loop pins 80 ps          placed       -64.1     -1,103     +7.2      n/a      n/a   46,024 5,803.3
 F16   both      B9 and T45 placed             placed, flat -184.8    -73,958    +32.0     n/a      n/a   n/a    n/a
 B12   uop_bank  lookup 830 ps, slew 80 ps     placed       -24.1     -539       +2.2      n/a      n/a   18,281 2,866.6
+T46   uop_cache T43, select moved 75 um east  placed       -94.9     -4,837     +7.2      n/a      n/a   46,066 5,822.6
+F17   both      B9 and T46 placed             placed, flat -241.2    -125,256   +32.0     n/a      n/a   n/a    n/a
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -247,6 +249,8 @@ flat timing. T43 is ``make`` on bd94afb and F15 its flat timing.
 T45 is T43's repair again with an 80 ps limit on the ``lk_`` pins, F16
 its flat timing, and B12 a scratch bank with the ``lk_`` budget at 830 ps
 and an 80 ps input transition on the loop's pins; none is kept.
+T46 is T43's flow with the select module moved 75 um east after global
+placement (scratch), F17 its flat timing; not kept.
 Hold in the placed
 rows of T17 to T19 is at FF with ideal clocks; in the global-route rows it
 is at FF after repair (``runs/top_backend.rst``).
@@ -262,4 +266,4 @@ routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6 to B8, S2 to S7), `Top routing and back end <top_backend.rst>`_ (T5 to
 T35, F8, F9, B10, S10, S11), `Slew limit at the bank pins
-<top_slew.rst>`_ (T36 to T45, F10 to F16, B11, B12).
+<top_slew.rst>`_ (T36 to T46, F10 to F17, B11, B12).

@@ -209,3 +209,29 @@ at -24.1 ps (TNS -0.5 ns, 18,281 cells, 15.1 % SLVT). Its path from
 against B9's 204.7 ps, and the worst paths are ``nl_valid`` (-24.1 ps) and
 the valid group's capture (-22.5 ps). It was not routed or signed off, and
 the bank's budgets stay as the specification derives them.
+
+Select at the loop pins' middle
+-------------------------------
+
+The select module's 1,365 cells of T43 sit at a median x of 271.5 um
+(10 % to 90 % within 260 to 281 um) against 346 um at the middle of the
+banks' loop pins. T46 moves them 75 um east as a whole after global
+placement (a scratch copy of the global placement stage) and leaves the
+legalisation to the repair stage, as T29 did for the whole issue unit. The
+top placed at -94.9 ps (TNS -4.8 ns), and the flat loop read -241.2 ps
+(F17), bank 3 into bank 0, with 553.1 ps of wire and repeaters in the top.
+Not kept.
+
+Mutants
+-------
+
+The sign-off's mutant draw on bd94afb (CI on a clean clone of b38d83d)
+left one new survivor beside the two known ones: the select's yield
+compare for source bank 5 and target bank 1, with bit 0 of the bank
+constant inverted. The full-load sweep only took pairs from the bank that
+pointer 1 names, so no pair named from another bank reached that compare.
+The stream run now also trains, for every source bank and every other
+target bank, a loop of three lines in which the source's line names a pair
+in the target's bit-0 neighbour and the target (c7540ef). With one such
+mutant drawn by plusarg at a time, the earlier bench caught 15 of the 64
+and the new one 64 of 64, and the unchanged RTL passes every run.

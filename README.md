@@ -91,7 +91,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | partition size | about 21,000 cells | 16,301 synthesised, 24,563 routed (`FILL_DEPTH` 6) | B8, b1cbf46 |
 | top's own size | about 17,000 cells | 32,105 synthesised, 43,492 placed | T7, 40121d2 |
 | block size | about 185,000 instances | about 162,500 synthesised, about 196,500 with the top placed and the banks routed | B7, T7 |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20. The two survivors change no port: the AHB-Lite read data's clock gate enable held at 1 only reloads `hrdata` in cycles where AHB-Lite leaves it undefined, and the acknowledge synchroniser's first stage without its reset could only pass a stale acknowledge with a core clock slower than about 1.67 ns (a sweep of fabric resets in a scratch bench found none at 1.111 ns) | signoff mutants and coverage on 87f8d65 (`build/signoff/func_87f8d65`); again 28 of 30 and 20 of 20 with the same two survivors on ecec20b, after the credit phase of the stream run caught a survivor in the new credit unit (CI run on a clean clone) |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20. The two survivors change no port: the AHB-Lite read data's clock gate enable held at 1 only reloads `hrdata` in cycles where AHB-Lite leaves it undefined, and the acknowledge synchroniser's first stage without its reset could only pass a stale acknowledge with a core clock slower than about 1.67 ns (a sweep of fabric resets in a scratch bench found none at 1.111 ns) | signoff mutants and coverage on 87f8d65 (`build/signoff/func_87f8d65`); again 28 of 30 and 20 of 20 with the same two survivors on c7540ef (CI on a clean clone), after a survivor in the pointer select of bd94afb (the yield compare of one source and one target bank) got a test in the stream run; and on ecec20b, after the credit phase of the stream run caught a survivor in the new credit unit (CI run on a clean clone) |
 | mutants, bank | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | S7, b1cbf46 |
 | gate-level simulation | every run on both netlists | 24 of 24 on the bank's synthesised and routed netlists, and 24 of 24 on the top's | S4, d515d46; S5 on T8 |
 | coverage | 90 % of lines and branches | 99.2 % of lines, 95.2 % of branches | signoff coverage on 87f8d65 |
