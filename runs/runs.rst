@@ -114,6 +114,8 @@ F16   both      B9 and T45 placed             placed, flat -184.8    -73,958    
 B12   uop_bank  lookup 830 ps, slew 80 ps     placed       -24.1     -539       +2.2      n/a      n/a   18,281 2,866.6
 T46   uop_cache T43, select moved 75 um east  placed       -94.9     -4,837     +7.2      n/a      n/a   46,066 5,822.6
 F17   both      B9 and T46 placed             placed, flat -241.2    -125,256   +32.0     n/a      n/a   n/a    n/a
+T43   uop_cache bd94afb, make                 clock tree   -227.3    -27,579    +9.7      n/a      n/a   n/a    n/a
+T43   uop_cache bd94afb, make                 global route -395.8    -134,542   +2.3      0        n/a   n/a    n/a
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and

@@ -235,3 +235,23 @@ target bank, a loop of three lines in which the source's line names a pair
 in the target's bit-0 neighbour and the target (c7540ef). With one such
 mutant drawn by plusarg at a time, the earlier bench caught 15 of the 64
 and the new one 64 of 64, and the unchanged RTL passes every run.
+
+T43's clock tree and global route
+---------------------------------
+
+``make`` took T43 on through the clock tree and the global route (eight
+threads). After the tree and its repair the top reads setup -227.3 ps
+(TNS -27.6 ns) and hold +9.7 ps at FF, against T24's -197.0 ps and
+-36.9 ns. The global route ends with no overflow after 13 extra
+iterations (2,142,715 um) and, after repair, reads setup -395.8 ps (TNS
+-134.5 ns) and hold +2.3 ps at FF, against T24's -425.0 ps, -188.4 ns
+and -21.5 ps. The worst paths are the fill inputs into the fill register
+again, whose flops the tree clocks 104 ps before the port clock's mean::
+
+                      973.1  973.1   clock network delay (propagated)
+     1    0.8   15.4    1.7 1534.8 v fill_uops[367] (in)
+                15.9    0.0 2326.6 v u_fill_dist.fl_uops[367]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                      869.3 1980.3   clock network delay (propagated)
+                            -395.8   slack (VIOLATED)
+
+T43 was not routed further.

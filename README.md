@@ -79,7 +79,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, bank | 1.111 ns at SS, 5 % OCV | routed, signoff: setup +2.9 ps (`lk_set[3]` to a valid group register), hold +3.1 ps; before the ECO's buffer removal -4.7 ps on 8 of 9,851 endpoints (S4 on B7) | S12 on B9 (8933061), S9 on B9 (586eef1), S7 on B8 (b1cbf46) |
-| core clock, top | 1.111 ns at SS, 5 % OCV | T43 (bd94afb, `make`): placed -48.4 ps, TNS -0.6 ns, hold +7.2 ps at FF, 45,968 own cells, 29.5 % SLVT; not taken further. T39 (11ec19f, `make`): placed -48.1 ps, TNS -2.5 ns. T24 (flow of 28e7b68): placed -96.6 ps, TNS -9.5 ns; after the tree -197.0 ps; global route -425.0 ps after repair, TNS -188.4 ns, hold -21.5 ps at FF; routed, extracted: -426.5 ps, TNS -340.0 ns, hold -12.8 ps at FF. T26 (RTL and flow of ecec20b): placed -63.9 ps, TNS -1.5 ns. T21/T22 (flow of 44f0285): placed -91.4 ps, TNS -1.1 ns; after the tree -197.1 ps; global route -582.1 ps after repair (fill inputs), TNS -248.2 ns, hold -18.2 ps at FF. T19 (flow of 3992406): placed -87.9 ps, TNS -9.4 ns; after the tree -240.0 ps; global route -645.8 ps, TNS -283.4 ns, hold +20.0 ps at FF; detailed route stopped at 73 violations. T14: placed -192.1 ps; global route -382.7 ps; routed, extracted: -424.4 ps, TNS -337.4 ns, hold -13.0 ps at FF | T43 (bd94afb, `make`); T39 (11ec19f, `make`); T24 (5c1da21 RTL, 28e7b68); T26 (ecec20b, scratch); T21, T22 (5c1da21 RTL, scratch runs of the 44f0285 flow); T19 (5c1da21 RTL, 3992406 flow); T14 (5c51c9a, e7ac9f6) |
+| core clock, top | 1.111 ns at SS, 5 % OCV | T43 (bd94afb, `make`): placed -48.4 ps, TNS -0.6 ns, hold +7.2 ps at FF, 45,968 own cells, 29.5 % SLVT; after the tree -227.3 ps; global route with no overflow, -395.8 ps after repair (fill inputs), TNS -134.5 ns, hold +2.3 ps at FF; not routed. T39 (11ec19f, `make`): placed -48.1 ps, TNS -2.5 ns. T24 (flow of 28e7b68): placed -96.6 ps, TNS -9.5 ns; after the tree -197.0 ps; global route -425.0 ps after repair, TNS -188.4 ns, hold -21.5 ps at FF; routed, extracted: -426.5 ps, TNS -340.0 ns, hold -12.8 ps at FF. T26 (RTL and flow of ecec20b): placed -63.9 ps, TNS -1.5 ns. T21/T22 (flow of 44f0285): placed -91.4 ps, TNS -1.1 ns; after the tree -197.1 ps; global route -582.1 ps after repair (fill inputs), TNS -248.2 ns, hold -18.2 ps at FF. T19 (flow of 3992406): placed -87.9 ps, TNS -9.4 ns; after the tree -240.0 ps; global route -645.8 ps, TNS -283.4 ns, hold +20.0 ps at FF; detailed route stopped at 73 violations. T14: placed -192.1 ps; global route -382.7 ps; routed, extracted: -424.4 ps, TNS -337.4 ns, hold -13.0 ps at FF | T43 (bd94afb, `make`); T39 (11ec19f, `make`); T24 (5c1da21 RTL, 28e7b68); T26 (ecec20b, scratch); T21, T22 (5c1da21 RTL, scratch runs of the 44f0285 flow); T19 (5c1da21 RTL, 3992406 flow); T14 (5c51c9a, e7ac9f6) |
 | next-line pointer loop | one cycle | flat, both levels placed (F15, T43 and B9): -184.1 ps, bank 3 into bank 3 (wire and repeaters in the top 446 ps against 328, select 187 against 135, drive into the bank 67 against 25, bank mux 196 against 60); F11 (T38 and B9): -203.1 ps. Flat, both levels placed (F9, T26 and B9): -225.9 ps, bank 3 into bank 3 (wire and repeaters in the top 418 ps against 328, select 245 against 135, bank mux 202 against 60). Flat, both levels routed (T24, B9): -376.9 ps, bank 2 into bank 3, the capturing macro clocked 206 ps before the launching one; func setup -476.1 ps at SS, -165.9 ps at FF, hold -17.8 ps at FF; bist the same (-476.1 ps, -165.9 ps, hold -17.8 ps); shift +46.4 ps at SS, hold -9.0 ps at FF. flat, both levels placed (F8): -240.4 ps, bank 3 into bank 3 (wire and repeaters in the top 443 ps against 328, select 239 against 135, bank mux 201 against 60); the top alone placed -63.9 ps (T26). Before: flat, both levels placed: -233.8 ps, bank 3 into bank 3 (wire and repeaters in the top 426 ps against 328, select 246 against 135, drive into the bank 76 against 25, bank mux 202 against 60); the top alone, placed: -63.3 ps. Flat, both levels routed: -360.6 ps (wire and repeaters 685 ps against 328), worst setup -436.4 ps in the functional mode at SS, hold -23.6 ps at FF on the fill inputs | F15 on B9 and T43 placed (`make cache-flat-timing`, bd94afb); F11 on B9 and T38 placed (scratch); F9 on B9 and T26 placed (RTL and flow of ecec20b, scratch); `make flat-timing` on T24 and B9 routed (every mode); F8 on B9 and T24 placed; F7 on B9 and T19 placed; `make flat-timing` on T14 and B8 routed |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
