@@ -42,6 +42,9 @@ module uop_ahb_slave (
   logic         fabric_hit;
   logic         core_hit;
   logic         core_done;
+  logic         raise;
+  logic         access_write;
+  logic [2:0]   access_index;
   logic         data_load;
   logic [31:0]  data_next;
   logic         data_clk;
@@ -85,6 +88,7 @@ module uop_ahb_slave (
   );
 
   assign core_done = xfer_req & ack_seen;
+  assign raise = crossing_rst_n & (state == SLAVE_CORE) & !xfer_req & !ack_seen;
 
   // response
   always_ff @(posedge hclk) begin
@@ -92,17 +96,11 @@ module uop_ahb_slave (
       state <= SLAVE_IDLE;
       ready_q <= 1'b1;
       resp_q <= 1'b0;
-      xfer_write <= 1'b0;
-      xfer_index <= '0;
     end else begin
       case (state)
         SLAVE_IDLE: begin
           ready_q <= 1'b1;
           resp_q <= 1'b0;
-          if (transfer && core_hit) begin
-            xfer_write <= ahb_hwrite;
-            xfer_index <= ahb_word[2:0] - 3'd2;
-          end
           if (transfer && !fabric_hit) begin
             ready_q <= 1'b0;
             if (core_hit && core_running) begin
@@ -130,8 +128,8 @@ module uop_ahb_slave (
     end
   end
 
-  assign ahb_hreadyout = ready_q & fabric_rst_n;
-  assign ahb_hresp = resp_q;
+  assign ahb_hreadyout = ready_q | !fabric_rst_n;
+  assign ahb_hresp = resp_q & fabric_rst_n;
 
   // read data
   assign data_load = (state == SLAVE_IDLE && transfer && fabric_hit) ||
@@ -166,14 +164,28 @@ module uop_ahb_slave (
   always_ff @(posedge hclk) begin
     if (!crossing_rst_n) begin
       xfer_req <= 1'b0;
-      xfer_wdata <= '0;
     end else begin
-      if (state == SLAVE_CORE && !xfer_req && !ack_seen) begin
+      if (raise) begin
         xfer_req <= 1'b1;
-        xfer_wdata <= ahb_hwdata;
       end else if (state == SLAVE_CORE && core_done) begin
         xfer_req <= 1'b0;
       end
+    end
+  end
+
+  // The request's fields load only as the request rises and have no reset,
+  // because the core can still take a request for up to four core edges
+  // after a fabric reset has dropped it. A request rises at least three hclk
+  // cycles after a fabric reset, once the crossing is out of reset.
+  always_ff @(posedge hclk) begin
+    if (state == SLAVE_IDLE && transfer && core_hit) begin
+      access_write <= ahb_hwrite;
+      access_index <= ahb_word[2:0] - 3'd2;
+    end
+    if (raise) begin
+      xfer_write <= access_write;
+      xfer_index <= access_index;
+      xfer_wdata <= ahb_hwdata;
     end
   end
 

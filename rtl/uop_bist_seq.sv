@@ -18,7 +18,9 @@ module uop_bist_seq
 
   output logic             busy,
   output logic             done,
-  output logic             pass
+  output logic             pass,
+  output logic             final_pass,
+  output logic [BANKS*MACROS_PER_BANK-1:0] final_fail
 );
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
@@ -158,6 +160,16 @@ module uop_bist_seq
           state <= SEQ_IDLE;
         end
       endcase
+    end
+  end
+
+  // result of the last run for the test access port
+  // It is taken as done rises and kept through a new start and a core reset,
+  // because the port reads it unsynchronised while its copy of done is set.
+  always_ff @(posedge seq_clk) begin
+    if (core_rst_n && state == SEQ_INVALIDATE) begin
+      final_pass <= ~|bist_fail;
+      final_fail <= bist_fail;
     end
   end
 

@@ -82,6 +82,8 @@ module uop_cache
   logic                              bist_data;
   logic                              bist_clear;
   logic [BANKS*MACROS_PER_BANK-1:0]  bist_fail;
+  logic                              bist_final_pass;
+  logic [BANKS*MACROS_PER_BANK-1:0]  bist_final_fail;
 
   logic [BANKS-1:0]                  lk_en;
   logic [BANKS-1:0][SET_W-1:0]       lk_set;
@@ -218,7 +220,9 @@ module uop_cache
     .bist_fail       (bist_fail),
     .busy            (bist_busy),
     .done            (bist_done),
-    .pass            (bist_pass)
+    .pass            (bist_pass),
+    .final_pass      (bist_final_pass),
+    .final_fail      (bist_final_fail)
   );
 
   uop_tap u_tap (
@@ -232,8 +236,8 @@ module uop_cache
     .bist_start (tap_bist_start),
     .bist_busy  (bist_busy),
     .bist_done  (bist_done),
-    .bist_pass  (bist_pass),
-    .bist_fail  (bist_fail)
+    .bist_pass  (bist_final_pass),
+    .bist_fail  (bist_final_fail)
   );
 
   assign invalidate = ctl_invalidate | bist_invalidate;
@@ -691,6 +695,7 @@ module uop_cache
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .redirect_first   (redirect_first),
+    .redirect_next    (redir_valid),
     .invalidate       (invalidate),
     .rd_valid         (rd_valid),
     .rd_bank          (rd_bank),

@@ -8,6 +8,7 @@ module uop_check
   input  logic                             rst_n,
   input  logic                             scan_en,
   input  logic                             redirect_first,
+  input  logic                             redirect_next,
   input  logic                             invalidate,
 
   // lookups in RD
@@ -159,9 +160,13 @@ module uop_check
   endfunction
 
   // clock for the hold, windows, history and training
+  // a redirect at the pins opens the gate so that redirect_first clears the
+  // history, and a fill that may be sent opens it while either history entry
+  // is valid, so that its flag is recorded even with the stage idle
   always_ff @(posedge clk) begin
     gate_enable <= !rst_n | |rd_valid | |ck_valid | hold[0].valid | |window_valid | miss_wait
-                 | request_owed | (fill_enable_next & history[0].valid);
+                 | request_owed | redirect_next
+                 | (fill_enable_next & (history[0].valid | history[1].valid));
   end
 
   uop_clock_gate u_gate (
@@ -283,7 +288,7 @@ module uop_check
   // miss request, held until accepted even across a redirect
   assign request_free = !fill_req_valid | fill_req_ready;
   assign load_new = enter_miss & request_free;
-  assign load_owed = request_owed & miss_wait & !miss_end & request_free;
+  assign load_owed = request_owed & miss_wait & !miss_end & !redirect_first & !invalidate & request_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -266,7 +266,7 @@ module uop_issue
     if (!rst_n) begin
       ev_conflict <= 1'b0;
     end else begin
-      ev_conflict <= conflict & !squash;
+      ev_conflict <= conflict;
     end
   end
 

@@ -125,7 +125,8 @@ module uop_tap
     .q     (done_seen)
   );
 
-  // pass and the fail flags are static while done is set
+  // the final pass and fail flags change only as done rises, while the
+  // synchronised done is still low
   assign result = {bist_fail & {FAILS{done_seen}}, bist_pass & done_seen, done_seen, busy_seen};
 
   // data registers

@@ -3,6 +3,8 @@
 # cycle over every reachable state (SymbiYosys, abc pdr), for a change that relies on a property of the
 # reachable states, which the inductive check of equiv_change.sh cannot use. The comparison module is
 # tb/formal/MODULE_equiv.sv. Usage: scripts/equiv_reach.sh MODULE [CHANGED_FILE [SUBMODULE_FILE...]]
+# FROZEN_MEND, if set, is a sed expression applied to the frozen copy for a defect mended since the freeze,
+# so that the proof covers the rest; it must change the copy.
 # It fails on a counterexample, an undecided proof, a missing file and a tool error.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -15,6 +17,14 @@ rm -rf "$out"
 mkdir -p "$out"
 git show "40121d2:rtl/$module.sv" | sed "s/^module $module\b/module ${module}_frozen/" > "$out/frozen.sv"
 grep -q "^module ${module}_frozen" "$out/frozen.sv"
+if [ -n "${FROZEN_MEND:-}" ]; then
+  cp "$out/frozen.sv" "$out/frozen_unmended.sv"
+  sed -i "$FROZEN_MEND" "$out/frozen.sv"
+  if cmp -s "$out/frozen.sv" "$out/frozen_unmended.sv"; then
+    echo "equiv-reach: FROZEN_MEND changed nothing in the frozen copy"
+    exit 1
+  fi
+fi
 cp rtl/uop_pkg.sv "tb/formal/${module}_equiv.sv" "$out/"
 cp "$changed" "$out/changed.sv"
 extra=""

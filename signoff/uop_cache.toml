@@ -212,7 +212,7 @@ reason = "register request and the fabric's reset state, each into a two-flop sy
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.u_slave.xfer_write", "u_ctrl.u_slave.xfer_index*", "u_ctrl.u_slave.xfer_wdata*"]
-reason = "held by the fabric while the request is up, and read by the core only after the synchronised request"
+reason = "loaded only as the request rises and never reset, so held while the request is up and for at least three hclk cycles after it falls, also across a fabric reset while the core's synchronised copy of the request may still be set; read by the core only after the synchronised request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -239,5 +239,5 @@ reason = "BIST busy and done, each into a two-flop synchroniser on tck"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_seq.pass*", "u_bank*/bist_fail*"]
-reason = "pass and the fail flags are static while the synchronised done is set, and are captured only then"
+from = ["u_bist_seq.final_pass*", "u_bist_seq.final_fail*"]
+reason = "the last run's pass and fail flags, loaded only at the edge at which done rises and kept through a new start and a core reset, so static while the synchronised done is set, and captured only then"
