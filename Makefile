@@ -205,6 +205,22 @@ check-gating: $(BANK)/3_4_place.odb $(CACHE)/3_4_place.odb
 	CHECK_DBS="$(CURDIR)/$(BANK)/3_4_place.odb 8 $(CURDIR)/$(CACHE)/3_4_place.odb 1" GATED_MIN_PCT=95 \
 	  openroad -exit -no_init -no_splash scripts/clock_gating.tcl
 
+# share of SLVT cells in each level's final netlist, against the specification's 35 %
+.PHONY: slvt-share slvt-share-fault
+$(BANK)/6_final.v: $(BANK)/6_final.odb
+$(CACHE)/6_final.v: $(CACHE)/6_final.odb
+
+slvt-share: $(BANK)/6_final.v $(CACHE)/6_final.v
+	tclsh scripts/slvt_share.tcl $(BANK)/6_final.v uop_bank 35 fakeram7_64x256 fakeregfile_64x64
+	tclsh scripts/slvt_share.tcl $(CACHE)/6_final.v uop_cache 35 uop_bank
+
+# a netlist above the limit and one with a cell of no known threshold must both fail
+slvt-share-fault:
+	tclsh scripts/slvt_share.tcl tests/cases/slvt_high.v level 35 | grep -q "slvt_share FAIL level 66.7 %" && \
+	  ! tclsh scripts/slvt_share.tcl tests/cases/slvt_high.v level 35 > /dev/null
+	! tclsh scripts/slvt_share.tcl tests/cases/slvt_unknown_cell.v level 35 2>&1 | grep -q PASS && \
+	  ! tclsh scripts/slvt_share.tcl tests/cases/slvt_unknown_cell.v level 35 > /dev/null 2>&1
+
 # the top's bump feed points for the sign-off's static IR analysis, written from its final grid
 signoff/uop_cache_bumps.toml: $(CACHE)/6_final.odb scripts/bump_sources.tcl
 	BUMP_DB=$(CACHE)/6_final.odb BUMP_OUT=$@ openroad -exit -no_init -no_splash scripts/bump_sources.tcl
@@ -275,16 +291,18 @@ equiv-change-fault:
 
 # the issue unit changed after the freeze: its equality with the frozen copy needs youngest to be one-hot, which
 # holds only in reachable states, so it is proven from reset, and the proof seen to fail on an issue unit whose
-# pointer 1 no longer yields to pointer 0 in one bank
+# pointer 1 no longer yields to pointer 0 in one bank. The frozen copy gets the conflict counter's mend (a
+# conflict counts also in a cycle with a failed check), since the unit was changed there on purpose.
 .PHONY: equiv-reach equiv-reach-fault
+ISSUE_MEND = s/ev_conflict <= conflict \& !squash;/ev_conflict <= conflict;/
 equiv-reach:
-	scripts/equiv_reach.sh uop_issue rtl/uop_issue.sv rtl/uop_pointer_select.sv
+	FROZEN_MEND='$(ISSUE_MEND)' scripts/equiv_reach.sh uop_issue rtl/uop_issue.sv rtl/uop_pointer_select.sv
 
 equiv-reach-fault:
 	mkdir -p build/equiv
 	sed 's/ \& nl_ptr0\[from\]\[PTR_W-1 -: BANK_W\] != BANK_W.(b)}});/}});/' rtl/uop_pointer_select.sv > build/equiv/select_fault.sv
 	! cmp -s rtl/uop_pointer_select.sv build/equiv/select_fault.sv
-	if scripts/equiv_reach.sh uop_issue rtl/uop_issue.sv build/equiv/select_fault.sv; then \
+	if FROZEN_MEND='$(ISSUE_MEND)' scripts/equiv_reach.sh uop_issue rtl/uop_issue.sv build/equiv/select_fault.sv; then \
 	  echo "the proof passed an issue unit whose pointer 1 does not yield"; exit 1; fi
 
 # the fill register changed after the freeze to load whenever it is free: random traffic through it and its frozen
@@ -311,7 +329,7 @@ lockstep-fill-fault: $(LOCKSTEP)/frozen.sv
 	grep -q "^FAIL lockstep" $(LOCKSTEP)/fault.log
 
 # the project's own checks that need no layout, each also seen to fail on a bad input
-ci-checks: four-state four-state-fault ir-combined-fault
+ci-checks: four-state four-state-fault ir-combined-fault slvt-share-fault
 
 # hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics and constraints
 HANDOFF = build/handoff
@@ -348,4 +366,4 @@ handoff: bank-views-routed $(BANK)/6_final.gds $(CACHE)/6_final.gds \
 signoff:
 	$(MAKE) bank-gds bank-views-routed cache-gds handoff
 	$(MAKE) -k bank-signoff cache-signoff flat-timing four-state-netlist scan-shift-bank scan-shift power-ratios \
-	  ir-combined check-gating
+	  ir-combined check-gating slvt-share
