@@ -258,7 +258,8 @@ section Redirects).
 ``ft_ready`` is high when the queue has room for two targets, the IN group's
 clock gate is open, the core is out of reset and no BIST runs. The gate comes
 out of reset open. After idle it is closed, and a valid target at the pins
-opens it, so ``ft_ready`` rises in the next cycle.
+opens it, so ``ft_ready`` rises in the next cycle. In the cycle after a
+redirect, ``ft_ready`` still shows the room of the queue before the redirect.
 
 Redirect
 ~~~~~~~~
@@ -540,13 +541,17 @@ Training
 
 A ``tr_valid`` pulse leaves one pending training, and a newer one replaces
 it. The bank writes it through the metadata write port, with the mask on bits
-[63:42] and bit 63 the XOR of ``tr_ptrs``, at the end of the first cycle in
-which no buffered fill is ready to be written and ``bist_en`` is low. A fill
-held back by a read still holds the training back. It is dropped in any of
+[63:42] and bit 63 the XOR of ``tr_ptrs``, at the end of the first cycle after
+the pulse in which ``bist_en`` is low and the oldest buffered fill does not
+hold it back. That fill holds the training back when the fill is live (not
+marked) and could be written in the cycle, whether or not ``lk_en`` then holds
+the fill back. A fill that waits out the RD cycle of a read of its own set
+does not, and the training is written in that cycle. It is dropped in any of
 these cases:
 
-* a fill into the same set is in the buffer when it arrives
-* a fill into that set is accepted in the same cycle or while it waits
+* an entry of its set is in the buffer when it arrives, marked or not
+* a fill into its set is accepted in the cycle in which it arrives, or later
+  but before the cycle in which the training is written
 * the line's valid flop is clear when it would be written
 * ``fl_invalidate`` arrives
 
@@ -580,16 +585,22 @@ offset    name              domain  access  contents
 0x14      BIST_FAIL1        core    RO      fail flags of banks 4 to 7, bank
                                             ``b`` macro ``m`` at bit ``6(b-4)+m``
 0x18      WINDOWS           core    RO      windows sent to the uop queue
-0x1C      CONFLICTS         core    RO      bank conflicts at issue
-0x20      REISSUES          core    RO      re-issues after a failed check
+0x1C      CONFLICTS         core    RO      bank conflicts at issue, counted
+                                            when pointer 1's lookup would
+                                            otherwise have been issued
+0x20      REISSUES          core    RO      re-issues after a failed check,
+                                            not the one that ends a miss wait
 0x24      MISSES            core    RO      misses that waited for a fill
 ========= ================= ======= ======= ====================================
 
 Unused bits read 0. All core registers read 0 after the core reset. The
 counters are 32 bits and wrap. BIST_STATUS passed is set when the run is done
 and no fail flag is set. FABRIC_STATUS bit 0 and the ERROR answer to core
-registers come from one copy of the core reset synchronised to ``hclk``,
-which releases after the core itself has left reset.
+registers come from one copy of the core reset on ``hclk``. Bit 0 reads 1 from
+two to three fabric cycles after the core reset takes hold until seven to
+eight fabric cycles after it is released (13 core cycles and the
+synchroniser). In the first two fabric cycles after the fabric reset it reads
+0 whatever the state of the core.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -734,11 +745,13 @@ A redirect is at the pins in cycle ``r`` and acts in ``r+1``.
 
 No old-path slot is valid from ``r+2`` on. The redirect lookup is driven in
 ``r+1`` and its first window is at the ``uq_`` ports in ``r+5`` when its line
-is in the bank named by ``redir_ptr``. When the credits left cannot cover one
-more window in ``r+1``, the redirect lookup waits at IS, ahead of any other
-lookup, until they can. A redirect in ``r+1`` clears the first one's lookup in
-the same way, and its lookup is driven in ``r+2``. WINDOWS counts the
-old-path windows sent in ``r`` and ``r+1`` and none of those cleared.
+is in the bank named by ``redir_ptr``. The lookups and windows cleared in
+``r+1`` no longer count against the credits in ``r+1``. When the credits left
+cannot cover one more window in ``r+1``, the redirect lookup waits at IS,
+ahead of any other lookup, until they can. A redirect in ``r+1`` clears the
+first one's lookup in the same way, and its lookup is driven in ``r+2``.
+WINDOWS counts the old-path windows sent in ``r`` and ``r+1`` and none of
+those cleared.
 
 A conflict during re-issue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -795,6 +808,9 @@ The invalidation reaches all banks as ``fl_invalidate`` in one cycle ``v``.
   ``rsp_fill_match`` finds dropped entries of the set still buffered, then
   misses, waits and sends a new miss request. A raised miss request stays
   raised.
+* A miss found by CK in ``v`` counts in MISSES and its wait ends at once. Its
+  request is raised only if no older one is still raised, and it re-issues in
+  ``v+1``.
 
 Seen from the ports, fills taken before the address phase of the CONTROL
 write are dropped, fills taken after its response are kept, and either may
@@ -845,8 +861,8 @@ the edge at which the reset takes hold is lost with the rest of the state.
      - ``ft_ready`` and ``fill_ready`` are high in the first cycle, and a
        target or fill offered then is taken at its end. The first target is
        position 0 and misses, since no line is valid. A redirect in the first
-       cycle is taken. Core registers answer normally once FABRIC_STATUS bit 0
-       reads 0.
+       cycle is taken. Software waits for FABRIC_STATUS bit 0 to read 1 and
+       then 0 before it addresses a core register.
    * - ``hresetn``
      - The AHB-Lite slave and both halves of each crossing are reset. An
        access in flight is lost, and a core register write in flight may or
@@ -860,7 +876,9 @@ the edge at which the reset takes hold is lost with the rest of the state.
    * - ``trst_n``
      - The test access port goes to Test-Logic-Reset with IDCODE selected. No
        BIST run starts, and a run in progress goes on. The core and the
-       fabric are not affected.
+       fabric are not affected. ``trst_n`` must be held low for at least two
+       ``clk`` periods with ``clk`` running, because a shorter pulse, or one
+       given while ``clk`` is stopped, can be taken for a BIST start.
      - ``trst_n`` must rise while ``tck`` is low. The next rising edge of
        ``tck`` acts on ``tms`` from Test-Logic-Reset, and a DR scan then
        reads IDCODE.
@@ -901,5 +919,7 @@ Register writes together
 
 One CONTROL write may set several bits, and each bit set is carried out. The
 counters are cleared first, then the invalidation is made, then the BIST run
-starts. When a counter clear and a counted event fall in one cycle, the clear
-wins and the event is not counted.
+starts. A clear acts in the cycle ``c`` in which the core takes the write,
+which is ``v-1`` for an invalidation made by the same write. It drops the
+windows at the ``uq_`` ports in ``c`` and the conflicts, re-issues and misses
+found in ``c-1``, and counts those found in ``c``.

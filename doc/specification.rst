@@ -145,7 +145,9 @@ A lookup at position ``p`` is issued only if all of these hold in that cycle:
 * ``p`` is at most two past the newest target received, so that no more than
   two windows can ever wait for their targets.
 * The uop credits left, less four for each window in flight (issued and not
-  yet sent to the uop queue), cover four more uops.
+  yet sent to the uop queue), cover four more uops. A window at the ``uq_``
+  ports in cycle ``c`` counts as sent at IS in ``c``, so its slots are taken
+  from the credits and it is not in flight.
 * No miss is waiting for a fill, no BIST is running and the core is out of
   reset.
 
@@ -165,13 +167,13 @@ limit above guarantees that it never overflows.
 * When the window that fails came from an address-driven lookup of its own
   target's address, the line is missing from the bank. CK requests a re-issue,
   which will find the line or the buffered fill again, if the bank held a fill
-  for that set in its buffer during the lookup's RD cycle (``rsp_fill_match``),
-  if the top has sent a fill into that bank and set since that RD cycle, or if
-  the bank reports a fill written into that set in this cycle. Otherwise the
-  block waits for a fill into that bank and set and sends one miss request with
-  the target's address. The wait ends, with a re-issue, in the cycle after the
-  bank reports a fill written or dropped in that set, on an invalidation, or on
-  a redirect.
+  for that set in its buffer during the lookup's RD cycle
+  (``rsp_fill_match``), if the top has sent a fill into that bank and set from
+  that RD cycle up to and including this one, or if the bank reports a fill
+  written into that set in this cycle. Otherwise the block waits for a fill
+  into that bank and set and sends one miss request with the target's address.
+  The wait ends, with a re-issue, in the cycle after the bank reports a fill
+  written or dropped in that set, on an invalidation, or on a redirect.
 
 A redirect lookup that fails is re-issued from the redirect address in the
 same way, so a wrong line pointer costs a re-issue and never a wrong window.
@@ -196,12 +198,14 @@ sent and the other is dropped.
 
 A training is not sent when a fill into the line's bank and set was in the
 bank's buffer during the line's RD cycle, or was sent to the bank after it,
-because the fill may have replaced the line. In the bank, a pending training
-waits while a buffered fill is ready to be written, even in a cycle in which a
-read holds the fill back, so that the write port's address and data never
-depend on ``lk_en``. It is dropped if a fill into the
-same set is buffered or accepted before it is written, if the line's valid bit
-is clear, or if an invalidation arrives.
+because the fill may have replaced the line. In the bank, a pending
+training waits while the oldest buffered fill is live and could be written,
+whether or not a lookup in IS then holds the fill back, so that the write
+port's address and data never depend on ``lk_en``. A fill that waits out the
+RD cycle of a read of its own set does not hold the training back, and the
+training is written in that cycle. It is dropped if a fill into the same set
+is buffered or accepted before it is written, if the line's valid bit is
+clear, or if an invalidation arrives.
 
 Throughput
 ~~~~~~~~~~
@@ -239,14 +243,17 @@ bank has a credit. ``fill_ready`` is high when the register is empty or its
 fill is passed on in this cycle.
 
 The bank's write buffer holds ``FILL_DEPTH`` fills (6, chosen within the
-accepted 2 to 6 as described under Sizes) in arrival order. The oldest is written in any cycle in which the bank is not
-read, no BIST runs and the bank is not in the RD cycle of a read of the same
-set, into the way that the set's replacement bit names. It writes both data
-macros of the way and the whole metadata word, with the pointer group
-cleared, and sets the line's valid bit. The bank reports the write
-(``fl_done`` with its set) in the next cycle and returns the entry's credit
-with it. The report is registered because the write's own cycle depends on
-``lk_en``, which arrives too late to reach the top in the same cycle.
+accepted 2 to 6 as described under Sizes) in arrival order. The oldest is
+written in any cycle in which the bank is not read, no BIST runs and the bank
+is not in the RD cycle of a read of the same set, into the way that the set's
+replacement bit names. It writes both data macros of the way and the whole
+metadata word, with the pointer group cleared, and sets the line's valid bit.
+The bank reports the write (``fl_done`` with its set) in the next cycle and
+returns the entry's credit with it. An entry's credit can be used again three
+cycles after its fill was sent at the earliest, so one bank takes a fill in
+every cycle only with ``FILL_DEPTH`` of at least 3. The report is registered
+because the write's own cycle depends on ``lk_en``, which arrives too late to
+reach the top in the same cycle.
 
 Each set's replacement bit names its next victim. A fill into way ``w`` and a
 read that matches in way ``w`` both set it to the other way. A fill is written
@@ -334,12 +341,13 @@ asynchronously by ``trst_n`` and stay out of scan.
 ========= =====================================================================
 reset     what it does alone
 ========= =====================================================================
-rst_n     Resets the pipeline, the banks' valid bits, replacement bits, write
-          buffers and training, the BIST sequencer and the core halves of the
-          crossings. Ready and valid outputs fall with the synchronised reset,
-          so no transfer is accepted in its first cycle. AHB-Lite accesses to
-          core registers get an ERROR response while it lasts, and an access
-          that is waiting for the core when it arrives ends with ERROR.
+rst_n     Resets the pipeline, the banks' valid bits, replacement bits (every
+          one then names way 0), write buffers and training, the BIST
+          sequencer and the core halves of the crossings. Ready and valid
+          outputs fall with the synchronised reset, so no transfer is
+          accepted in its first cycle. AHB-Lite accesses to core registers
+          get an ERROR response while it lasts, and an access that is waiting
+          for the core when it arrives ends with ERROR.
 hresetn   Resets the AHB-Lite slave and the fabric halves of the crossings,
           and, through its synchroniser, the core halves. An access in flight
           is lost. The pipeline goes on.
