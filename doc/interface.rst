@@ -293,8 +293,9 @@ an invalidation or a BIST run does not withdraw it. Only the core reset does.
 
 Each wait sends one request. When a wait starts while an older request is
 still raised, its request is raised in the cycle after the older one is
-taken, and it is dropped unsent if the wait ends first. At most one request
-is raised and one held back at any time.
+taken, and it is dropped unsent if the wait ends first or in the cycle in
+which the older one is taken. At most one request is raised and one held back
+at any time.
 
 The decoders are expected to answer with a fill of the requested line, but
 the block does not pair fills with requests. A wait ends on any fill written
@@ -620,9 +621,14 @@ BIST_RESULT 0x9    51 bits captured in Capture-DR: bit 0 busy, bit 1 done, bit 2
 BYPASS      0xF    1 bit, and any other code also selects BYPASS
 =========== ====== ================================================================
 
-BIST_RESULT crosses from the core clock. Captured while a run is busy, its
-bits other than busy may come from any cycle of the run. Once done reads 1,
-all its bits are final. While the core is in reset it captures zeros.
+BIST_RESULT crosses from the core clock, and busy and done reach ``tck``
+through synchronisers. Passed and the fail flags come from a copy that the
+port takes when a run ends. Neither a start nor the core reset clears the
+copy, and it reads as 0 while the synchronised done is 0. After a start, until
+the synchronised done has fallen (two to three ``tck`` edges), done reads 1
+with the previous run's passed and fail bits. While the core is in reset,
+BIST_RESULT captures zeros once the synchronised done and busy have fallen,
+two to three ``tck`` edges after the core reset takes hold.
 
 Where requests meet
 -------------------
@@ -732,8 +738,9 @@ A redirect is at the pins in cycle ``r`` and acts in ``r+1``.
    * - CK, windows checked in ``r``
      - They enter the window registers and are cleared in ``r+1``, and are
        not sent. A re-issue requested in ``r`` is dropped. A miss found in
-       ``r`` raises its request in ``r+1``, which stays raised until taken. A
-       training sent in ``r`` stands.
+       ``r`` raises its request in ``r+1`` unless an older one is still
+       raised, and a raised request stays raised until taken. A training sent
+       in ``r`` stands.
    * - AL, windows packed in ``r``
      - sent as valid slots in ``r+1`` (old path)
    * - slot registers, slots valid in ``r``
@@ -865,10 +872,10 @@ the edge at which the reset takes hold is lost with the rest of the state.
        then 0 before it addresses a core register.
    * - ``hresetn``
      - The AHB-Lite slave and both halves of each crossing are reset. An
-       access in flight is lost, and a core register write in flight may or
-       may not have taken effect. The pipeline, counters and a BIST run go
-       on. ``ahb_hreadyout`` is high while the slave is in reset, as
-       AHB-Lite requires.
+       access in flight is lost, and a core register write in flight either
+       takes effect as written or is dropped. The pipeline, counters and a
+       BIST run go on. ``ahb_hreadyout`` is high while the slave is in reset,
+       as AHB-Lite requires.
      - An access whose address phase falls in the first cycle after the
        release is answered normally. The fabric must not address the slave
        from ``hresetn`` rising until then, since an address phase in those

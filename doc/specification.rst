@@ -197,8 +197,8 @@ At most one training is sent per cycle. When two are due, the older line's is
 sent and the other is dropped.
 
 A training is not sent when a fill into the line's bank and set was in the
-bank's buffer during the line's RD cycle, or was sent to the bank after it,
-because the fill may have replaced the line. In the bank, a pending
+bank's buffer during the line's RD cycle, or was sent to the bank in or after
+it, because the fill may have replaced the line. In the bank, a pending
 training waits while the oldest buffered fill is live and could be written,
 whether or not a lookup in IS then holds the fill back, so that the write
 port's address and data never depend on ``lk_en``. A fill that waits out the
