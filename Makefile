@@ -310,6 +310,11 @@ lockstep-fill-fault: $(LOCKSTEP)/frozen.sv
 	vvp -n $(LOCKSTEP)/sim_fault > $(LOCKSTEP)/fault.log
 	grep -q "^FAIL lockstep" $(LOCKSTEP)/fault.log
 
+# the AHB-Lite register crossing with skewed wires, a fabric reset against a write in flight
+.PHONY: crossing-bench
+crossing-bench:
+	tb/crossing.sh
+
 # the project's own checks that need no layout, each also seen to fail on a bad input
 ci-checks: four-state four-state-fault ir-combined-fault
 
