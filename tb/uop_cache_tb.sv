@@ -179,6 +179,9 @@ module uop_cache_tb;
   int           fills_accepted = 0;
   int           fills_at[int];
   int           req_ready_mode = 1;
+  int           req_ready_cycle = -1;
+  bit           req_ready_on_invalidate = 1'b0;
+  int           invalidate_cycle = -1;
   credit_mode_t credit_mode = CREDIT_NOW;
   int           queue_uops = 0;
 
@@ -195,6 +198,10 @@ module uop_cache_tb;
   int    requests_for[addr_t];
   int    requests_raised = 0;
   int    requests_since_clear = 0;
+  int    raise_cycles[$];
+  addr_t raise_addrs[$];
+  int    taken_cycle = -1;
+  addr_t taken_addr = '0;
   bit    oldest_check = 1'b0;
   addr_t oldest_check_addr = '0;
   int    oldest_check_deadline = 0;
@@ -458,6 +465,8 @@ module uop_cache_tb;
     last_raise_addr = address;
     last_raise_cycle = cycle;
     wait_may_end = 1'b0;
+    raise_cycles.push_back(cycle);
+    raise_addrs.push_back(address);
   endfunction
 
   function automatic void track_miss_requests();
@@ -471,6 +480,10 @@ module uop_cache_tb;
       fail($sformatf("miss request for %h withdrawn or changed before it was accepted", req_prev_addr));
     if (fill_req_valid === 1'b1 && !held)
       miss_raised(fill_req_addr);
+    if (fill_req_valid === 1'b1 && fill_req_ready) begin
+      taken_cycle = cycle;
+      taken_addr = fill_req_addr;
+    end
     if (fill_req_valid === 1'b1 && fill_req_ready && decoder_on) begin
       decoder_q.push_back(fill_req_addr);
       decoder_due.push_back(cycle + DECODER_DELAY);
@@ -533,6 +546,27 @@ module uop_cache_tb;
     fabric_sync = {fabric_sync[0], hresetn};
     fabric_running_next = fabric_sync[1];
     fabric_reset_edges = hresetn ? 0 : fabric_reset_edges + 1;
+  end
+
+  // ahb_hreadyout while the slave is held in reset
+  // Sampled at the falling edge, in every cycle from the edge at which the
+  // synchronised reset takes hold to its release, and reported once a reset.
+  bit readyout_check = 1'b0;
+  int readyout_reset_cycles = 0;
+  int readyout_low_cycles = 0;
+
+  always @(negedge hclk) begin
+    if (readyout_check && !fabric_sync[1]) begin
+      readyout_reset_cycles++;
+      if (ahb_hreadyout !== 1'b1)
+        readyout_low_cycles++;
+    end else if (readyout_reset_cycles != 0) begin
+      if (readyout_low_cycles != 0)
+        fail($sformatf("ahb_hreadyout not high in %0d of the %0d fabric cycles in which hresetn held the slave in reset",
+                       readyout_low_cycles, readyout_reset_cycles));
+      readyout_reset_cycles = 0;
+      readyout_low_cycles = 0;
+    end
   end
 
   // engine, driving the core-side inputs at the falling edge
@@ -621,6 +655,12 @@ module uop_cache_tb;
       1: fill_req_ready = 1'b1;
       default: fill_req_ready = 1'($urandom_range(1));
     endcase
+
+    // the bank port marks the invalidation's cycle, whose sample is cycle + 1
+    if (dut.u_bank0.fl_invalidate === 1'b1)
+      invalidate_cycle = cycle + 1;
+    if (cycle == req_ready_cycle || (req_ready_on_invalidate && dut.u_bank0.fl_invalidate === 1'b1))
+      fill_req_ready = 1'b1;
     drive_credits();
   end
 
@@ -1404,6 +1444,70 @@ module uop_cache_tb;
     step(5);
   endtask
 
+  // A second wait for a missing line starts while its first request is held,
+  // and a redirect or an invalidation ends it in the cycle in which the first
+  // request is taken. The held-back request must then never be raised.
+  task automatic wait_ended_behind_request(input addr_t missing, input addr_t neighbour, input addr_t present,
+                                           input bit by_redirect);
+    int    start;
+    int    ended;
+    int    quiet;
+    string how;
+    how = by_redirect ? "a redirect" : "an invalidation";
+    start = cycle;
+    while (fill_req_valid === 1'b1 && cycle - start < 100)
+      step();
+    decoder_on = 1'b0;
+    req_ready_mode = 0;
+    redirect(missing, make_ptr(missing, 0), '{});
+    start = cycle;
+    while (!(fill_req_valid === 1'b1 && fill_req_addr == missing)) begin
+      step();
+      if (cycle - start > 100) begin
+        fail($sformatf("line %h gave no miss request", missing));
+        finish_run();
+      end
+    end
+
+    // the neighbour's write ends the first wait, and the re-issue starts the second
+    fill_q.push_back(neighbour);
+    wait_fills(200);
+    step(20);
+    if (!(fill_req_valid === 1'b1 && fill_req_addr == missing))
+      fail($sformatf("miss request for %h not held while fill_req_ready is low", missing));
+
+    if (by_redirect) begin
+      redirect(present, make_ptr(present, 0), '{});
+      req_ready_cycle = cycle;
+      ended = redirect_cycle + 1;
+      quiet = 30;
+      step(quiet + 2);
+    end else begin
+      req_ready_on_invalidate = 1'b1;
+      invalidate_cycle = -1;
+      invalidate_by_ahb();
+      req_ready_on_invalidate = 1'b0;
+      ended = invalidate_cycle;
+      quiet = 3;
+      step(quiet + 2);
+    end
+    req_ready_cycle = -1;
+
+    // the new wait after an invalidation raises its request from v+4 on
+    if (ended < 0 || taken_cycle != ended || taken_addr != missing)
+      fail($sformatf("%s: the first miss request for %h was not taken in the cycle that ended its wait", how, missing));
+    foreach (raise_cycles[i])
+      if (raise_cycles[i] > ended && raise_cycles[i] <= ended + quiet)
+        fail($sformatf("miss request for %h raised %0d cycles after %s ended the wait in the cycle in which the older request was taken",
+                       raise_addrs[i], raise_cycles[i] - ended, how));
+
+    req_ready_mode = 1;
+    decoder_on = 1'b1;
+    wait_drained(1000, $sformatf("miss request behind a taken one, wait ended by %s", how));
+    step(20);
+    wait_fills(200);
+  endtask
+
   task automatic test_misses();
     addr_t loop[$];
     addr_t single;
@@ -1568,6 +1672,11 @@ module uop_cache_tb;
     wait_drained(1000, "last line after the invalidation");
     step(20);
     check_counters(0, 0);
+
+    // a held-back miss request after the wait has ended
+    fill_lines('{line_at(2, 44, 'h3902, 5)});
+    wait_ended_behind_request(line_at(6, 44, 'h3900, 3), line_at(6, 44, 'h3901, 4), line_at(2, 44, 'h3902, 5), 1'b1);
+    wait_ended_behind_request(line_at(7, 45, 'h3910, 6), line_at(7, 45, 'h3911, 7), '0, 1'b0);
   endtask
 
   // The lines that point to line 1 are retrained in the first pass after a
@@ -2304,6 +2413,7 @@ module uop_cache_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
+    readyout_check = test_name == "resets";
     start_up();
     case (test_name)
       "workload": test_workload();
