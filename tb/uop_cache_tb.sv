@@ -261,6 +261,9 @@ module uop_cache_tb;
     req_prev_valid = 1'b0;
     oldest_check = 1'b0;
     wait_may_end = 1'b1;
+    young_kind = '{YOUNG_NONE, YOUNG_NONE};
+    saved_valid = 1'b0;
+    redirect_lookup_due = 1'b0;
     model.invalidate_begin();
   endfunction
 
@@ -504,6 +507,116 @@ module uop_cache_tb;
     end
   endfunction
 
+  // bank conflicts at the bank ports
+  // Counted is every cycle in which IS drives the lookup named by pointer 0 of
+  // its pair alone, while pointer 1 names the same bank, whether or not CK
+  // squashes it. The pair is the one that the issue rule gives: the youngest
+  // lookup's nl_ outputs in its RD cycle (a pointer or redirect lookup), an
+  // address-driven lookup's pointer group in its CK cycle, or a pair saved in
+  // a cycle in which IS drove nothing.
+  typedef enum int {
+    YOUNG_NONE,
+    YOUNG_READ,
+    YOUNG_TARGET
+  } young_kind_t;
+
+  bit               conflict_count_on = 1'b0;
+  int               conflicts_seen = 0;
+  int               pairs_seen = 0;
+  int               singles_seen = 0;
+  int               pairs_unexplained = 0;
+  young_kind_t      young_kind[2] = '{YOUNG_NONE, YOUNG_NONE};
+  int               young_bank[2] = '{0, 0};
+  bit               saved_valid = 1'b0;
+  logic [PTR_W-1:0] saved_ptr0 = '0;
+  logic [PTR_W-1:0] saved_ptr1 = '0;
+  bit               redirect_lookup_due = 1'b0;
+
+  function automatic int ptr_bank(logic [PTR_W-1:0] pointer);
+    return int'(pointer[PTR_W-1 -: BANK_W]);
+  endfunction
+
+  function automatic void count_conflicts();
+    bit                 pair_valid;
+    logic [PTR_W-1:0]   pair0;
+    logic [PTR_W-1:0]   pair1;
+    logic [PTR_GROUP_W:0] group;
+    int                 pointer_banks[$];
+    int                 address_banks[$];
+    int                 bank;
+    bit                 named;
+
+    // the pair that IS holds
+    pair_valid = 1'b0;
+    pair0 = '0;
+    pair1 = '0;
+    if (young_kind[0] == YOUNG_READ) begin
+      bank = young_bank[0];
+      pair_valid = dut.nl_valid[bank] === 1'b1;
+      pair0 = dut.nl_ptr0[bank];
+      pair1 = dut.nl_ptr1[bank];
+    end else if (young_kind[0] == YOUNG_NONE && young_kind[1] == YOUNG_TARGET) begin
+      bank = young_bank[1];
+      group = dut.rsp_meta[bank][META_PTR_PARITY:META_PTR_VALID];
+      pair_valid = dut.rsp_hit[bank] === 1'b1 && group[0] && ^group == 1'b0;
+      pair0 = group[PTR_W:1];
+      pair1 = group[2*PTR_W:PTR_W+1];
+    end else if (young_kind[0] == YOUNG_NONE && saved_valid) begin
+      pair_valid = 1'b1;
+      pair0 = saved_ptr0;
+      pair1 = saved_ptr1;
+    end
+
+    // the lookups driven in this cycle
+    for (int b = 0; b < BANKS; b++) begin
+      if (dut.lk_en[b] === 1'b1) begin
+        if (dut.lk_by_addr[b] === 1'b1)
+          address_banks.push_back(b);
+        else
+          pointer_banks.push_back(b);
+      end
+    end
+    young_kind[1] = young_kind[0];
+    young_bank[1] = young_bank[0];
+    young_kind[0] = YOUNG_NONE;
+    if (address_banks.size() != 0) begin
+      young_kind[0] = redirect_lookup_due ? YOUNG_READ : YOUNG_TARGET;
+      young_bank[0] = address_banks[0];
+      redirect_lookup_due = 1'b0;
+      saved_valid = 1'b0;
+    end else if (pointer_banks.size() != 0) begin
+      named = 1'b0;
+      foreach (pointer_banks[i])
+        named |= pair_valid && pointer_banks[i] == ptr_bank(pair0) &&
+                 dut.lk_set[pointer_banks[i]] == pair0[SET_W:1] && dut.lk_way[pointer_banks[i]] == pair0[0];
+      if (!named) begin
+        pairs_unexplained++;
+        young_bank[0] = pointer_banks[pointer_banks.size() - 1];
+      end else if (pointer_banks.size() == 1) begin
+        if (ptr_bank(pair1) == ptr_bank(pair0))
+          conflicts_seen += int'(conflict_count_on);
+        else
+          singles_seen += int'(conflict_count_on);
+        young_bank[0] = pointer_banks[0];
+      end else begin
+        pairs_seen += int'(conflict_count_on);
+        young_bank[0] = ptr_bank(pair1);
+      end
+      young_kind[0] = YOUNG_READ;
+      saved_valid = 1'b0;
+    end else if (pair_valid) begin
+      saved_valid = 1'b1;
+      saved_ptr0 = pair0;
+      saved_ptr1 = pair1;
+    end
+
+    // a redirect at the pins clears the pair and issues alone in the next cycle
+    if (redir_valid === 1'b1) begin
+      redirect_lookup_due = 1'b1;
+      saved_valid = 1'b0;
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     core_in_reset = !core_sync[1];
@@ -527,6 +640,8 @@ module uop_cache_tb;
       track_fills();
       track_miss_requests();
       decoder_step();
+      if (!core_in_reset)
+        count_conflicts();
     end
 
     core_sync = {core_sync[0], rst_n};
@@ -547,6 +662,14 @@ module uop_cache_tb;
     fabric_running_next = fabric_sync[1];
     fabric_reset_edges = hresetn ? 0 : fabric_reset_edges + 1;
   end
+
+  // time of the last BIST start, the core edge that takes the register
+  // block's start pulse
+  real bist_start_ns = -1.0;
+
+  always @(posedge clk)
+    if (dut.u_ctrl.ctl_bist_start === 1'b1)
+      bist_start_ns = $realtime;
 
   // ahb_hreadyout while the slave is held in reset
   // Sampled at the falling edge, in every cycle from the edge at which the
@@ -1709,6 +1832,99 @@ module uop_cache_tb;
     end
   endtask
 
+  // Consecutive lines of the loop share a bank, so that its pointer pairs
+  // conflict, and the branch predictor leaves out about one line in six, so
+  // that pointer lookups fail their check and conflicts meet re-issues.
+  task automatic conflicts_during_reissues();
+    addr_t loop[$];
+    addr_t pass[$];
+    logic [31:0] counted;
+    int    start;
+    for (int k = 0; k < 12; k++)
+      loop.push_back(line_at((k / 2) % BANKS, 40 + k, 'h5900 + k, (k + 3) % 16));
+    fill_lines(loop);
+    start_loop(loop);
+    stream_until(loop, 3 * loop.size(), 4000, "conflict loop training");
+    wait_drained(2000, "conflict loop training");
+    clear_counters();
+
+    conflicts_seen = 0;
+    pairs_seen = 0;
+    singles_seen = 0;
+    pairs_unexplained = 0;
+    conflict_count_on = 1'b1;
+    start_loop(loop);
+    start = cycle;
+    while (cycle - start < 2000) begin
+      if (ft_pending.size() < loop.size()) begin
+        pass.delete();
+        foreach (loop[i])
+          if ($urandom_range(5) != 0)
+            pass.push_back(loop[i]);
+        push_pass(pass);
+      end
+      step();
+    end
+    wait_drained(2000, "conflicts during re-issues");
+    step(20);
+    conflict_count_on = 1'b0;
+
+    ahb_read(REG_CONFLICTS, counted);
+    $display("stream: CONFLICTS reads %0d, %0d conflicts, %0d pairs and %0d single pointer lookups seen at the bank ports",
+             counted, conflicts_seen, pairs_seen, singles_seen);
+    if (pairs_unexplained != 0)
+      fail($sformatf("bench lost the pointer pair of %0d lookups at the bank ports", pairs_unexplained));
+    if (int'(counted) != conflicts_seen)
+      fail($sformatf("CONFLICTS reads %0d, %0d conflicts seen at the bank ports", counted, conflicts_seen));
+  endtask
+
+  // Lines Z, A, B and Y lie in four banks and way 0 of fresh sets. Z is
+  // delivered alone and the check stage idles until its clock gate closes.
+  task automatic history_across_idle(input int variant);
+    addr_t z;
+    addr_t a;
+    addr_t b;
+    addr_t y;
+    addr_t first_in_set;
+    addr_t second_in_set;
+    addr_t last;
+    int    reissues;
+    string what;
+    z = line_at(4, 50 + variant, 'h5a00 + 'h10 * variant, 2);
+    a = line_at(5, 50 + variant, 'h5a01 + 'h10 * variant, 3);
+    b = line_at(6, 50 + variant, 'h5a02 + 'h10 * variant, 4);
+    y = line_at(7, 50 + variant, 'h5a03 + 'h10 * variant, 5);
+    first_in_set = line_at(4, 50 + variant, 'h5a04 + 'h10 * variant, 6);
+    second_in_set = line_at(4, 50 + variant, 'h5a05 + 'h10 * variant, 7);
+    fill_lines('{z, a, b, y});
+    redirect(z, make_ptr(z, 0), '{});
+    wait_drained(200, "line delivered alone");
+    step(40);
+
+    // A redirect clears the history, so Z is never trained with A and B.
+    // Two fills into Z's set put the second into Z's way, so a training for
+    // Z's place after them would land on that line.
+    if (variant == 0) begin
+      what = "redirect after an idle check stage";
+      redirect(a, make_ptr(a, 0), '{b});
+      wait_drained(200, what);
+      last = z;
+    end else begin
+      what = "fill into the set of a line delivered before an idle check stage";
+      fill_lines('{first_in_set, second_in_set});
+      push_pass('{a, b});
+      wait_drained(200, what);
+      last = second_in_set;
+    end
+    step(40);
+
+    read_reissues(reissues);
+    redirect(last, make_ptr(last, 0), '{y});
+    wait_drained(200, what);
+    step(20);
+    expect_reissues(reissues, $sformatf("%s, line %h then %h", what, last, y));
+  endtask
+
   task automatic test_stream();
     addr_t loop[$];
     addr_t start_line;
@@ -2074,6 +2290,17 @@ module uop_cache_tb;
     stale_check = 1'b1;
     step(20);
     check_counters(1, 0);
+
+    // conflicts counted during re-issues
+    conflicts_during_reissues();
+
+    // training history across an idle check stage
+    // A core reset clears the replacement bits, so that every line below is
+    // filled into way 0. It also empties the history, and the fills run first
+    // because an older valid entry would open the check stage's clock for them.
+    core_reset(6);
+    history_across_idle(1);
+    history_across_idle(0);
   endtask
 
   task automatic test_parity();
@@ -2324,6 +2551,72 @@ module uop_cache_tb;
     extra = line_at(3, 33, 'h8200, 6);
     ft_pending.push_back(extra);
     wait_drained(1000, "target after the lost write");
+
+    // a new run started after a passing one
+    bist_result_after_restart('0, "after a passing run");
+  endtask
+
+  // BIST_RESULT captured by the test access port from 4 to 20 ns after a new
+  // run is started through CONTROL. Once done reads 1 the bits are final, so a
+  // capture must read the previous run's final result or busy. The write is
+  // placed from the start latency of the run before, and every capture is
+  // judged, in the range or not.
+  task automatic bist_result_after_restart(input logic [47:0] flags, input string what);
+    logic [50:0] final_result;
+    logic [50:0] result;
+    logic [63:0] data;
+    logic [31:0] status;
+    real   launch_ns;
+    real   latency_ns;
+    real   capture_ns;
+    real   delay_ns;
+    real   target_ns;
+    int    covered[int];
+    final_result = {flags, flags == '0, 2'b10};
+
+    // a full run from the registers gives the start latency
+    tap_reset();
+    tap_instruction(IR_BIST_RESULT);
+    model.invalidate_begin();
+    @(posedge hclk);
+    launch_ns = $realtime + FABRIC_PERIOD_PS / 2000.0;
+    ahb_write(REG_CONTROL, 32'h2);
+    latency_ns = bist_start_ns - launch_ns;
+    bist_wait(status);
+
+    for (int point = 0; point < 9; point++) begin
+      target_ns = 4.0 + 2.0 * point;
+
+      // four tck cycles in Run-Test/Idle, then Select-DR, Capture-DR and the
+      // capture at the following rising edge
+      @(posedge tck);
+      capture_ns = $realtime + 70.0;
+      model.invalidate_begin();
+      fork
+        begin
+          bit unused;
+          repeat (4)
+            tap_clock(1'b0, 1'b0, unused);
+          tap_shift(1'b0, 51, '0, data);
+        end
+        begin
+          #(capture_ns - target_ns - latency_ns - FABRIC_PERIOD_PS / 1000.0 - $realtime);
+          ahb_write(REG_CONTROL, 32'h2);
+        end
+      join
+      result = data[50:0];
+      delay_ns = capture_ns - bist_start_ns;
+      $display("%s: BIST_RESULT captured %0.2f ns after the start reads busy %b done %b passed %b flags %h",
+               what, delay_ns, result[0], result[1], result[2], result[50:3]);
+      if (delay_ns >= 4.0 && delay_ns <= 20.0)
+        covered[int'(delay_ns / 2.0)] = 1;
+      if (result[0] !== 1'b1 && result !== final_result)
+        fail($sformatf("%s: BIST_RESULT %h captured %0.2f ns after a new start, expected the final %h or busy",
+                       what, result, delay_ns, final_result));
+      bist_wait(status);
+    end
+    if (covered.num() < 5)
+      fail($sformatf("%s: captures fell in only %0d of the 2 ns steps from 4 to 20 ns after the start", what, covered.num()));
   endtask
 
   task automatic test_tap();
@@ -2388,6 +2681,9 @@ module uop_cache_tb;
     tap_bist_result(result);
     if (result[1:0] !== 2'b00)
       fail($sformatf("BIST_RESULT %h: a start from the core reset ran", result));
+
+    // a new run started after a failing one
+    bist_result_after_restart(expected, "after a run with fail flags");
   endtask
 
   task automatic test_bist_fail();

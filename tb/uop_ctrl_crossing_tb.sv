@@ -201,7 +201,8 @@ module uop_ctrl_crossing_tb;
     end
   endtask
 
-  // WINDOWS counts core cycles from zero_cycle, taken from the previous read
+  // WINDOWS counts core cycles from zero_cycle, which the previous read
+  // places at most one read early
   int zero_cycle = 0;
 
   task automatic windows_check(input int cleared_after, input string what);
@@ -209,7 +210,9 @@ module uop_ctrl_crossing_tb;
     bit          error;
     int          floor;
     int          ceiling;
-    floor = core_cycles - zero_cycle - 16;
+    int          start;
+    start = core_cycles;
+    floor = start - zero_cycle - 16;
     ahb_access(1'b0, WORD_WINDOWS, '0, value, error);
     ceiling = core_cycles - zero_cycle + 2;
     if (cleared_after >= 0) begin
@@ -220,7 +223,7 @@ module uop_ctrl_crossing_tb;
       fail($sformatf("%s: WINDOWS read got ERROR", what));
     else if (int'(value) < floor || int'(value) > ceiling)
       fail($sformatf("%s: WINDOWS reads %0d, expected %0d to %0d", what, value, floor, ceiling));
-    zero_cycle = core_cycles - int'(value);
+    zero_cycle = start - int'(value);
   endtask
 
   task automatic plain_control_write(input logic [2:0] data, input string what);
