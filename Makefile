@@ -334,7 +334,7 @@ crossing-bench:
 	tb/crossing.sh
 
 # the project's own checks that need no layout, each also seen to fail on a bad input
-ci-checks: four-state four-state-fault ir-combined-fault slvt-share-fault
+ci-checks: four-state four-state-fault ir-combined-fault slvt-share-fault crossing-bench
 
 # hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics and constraints
 HANDOFF = build/handoff

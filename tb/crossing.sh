@@ -18,7 +18,7 @@ stop=$(date +%s.%N)
 
 grep -E '^(ERROR|delays|plain|[0-9]+ trials)' "$out/crossing.log" | head -60 || true
 verdict=$(grep -E '^(PASS|FAIL) crossing' "$out/crossing.log" | tail -1 || true)
-printf 'crossing %s %.1f s\n' "${verdict:-NO VERDICT}" "$(echo "$stop - $start" | bc)"
+printf 'crossing %s %s s\n' "${verdict:-NO VERDICT}" "$(awk -v a="$start" -v b="$stop" 'BEGIN { printf "%.1f", b - a }')"
 case "$verdict" in
   "PASS crossing"*) exit 0 ;;
   *) exit 1 ;;
