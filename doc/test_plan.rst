@@ -114,6 +114,24 @@ idle after traffic              no macro is enabled after
 BIST flags                      the fail flags in BIST_FAIL0, BIST_FAIL1 and
                                 BIST_RESULT are exactly those of the macros that
                                 ``+ram_fault`` names
+ready in reset                  ``ahb_hreadyout`` is high in every fabric cycle
+                                from the edge at which the synchronised fabric
+                                reset takes hold to its release, at power-up and
+                                in mid-traffic (resets run)
+conflict count                  CONFLICTS equals the cycles in which a pointer 0
+                                lookup is driven alone while pointer 1 names the
+                                same bank, seen at the bank ports, on a loop of
+                                same-bank neighbours with about one line in six
+                                skipped by the targets (stream run)
+training after idle             no re-issue follows a redirect that meets an idle
+                                check stage, nor two fills into a delivered
+                                line's set while the stage idles (stream run)
+held-back request               no request is raised for a wait that a redirect
+                                or an invalidation ends in the cycle in which the
+                                older request is taken (misses run)
+BIST_RESULT after a start       captured 4 to 20 ns after a new start, it reads
+                                busy or the previous run's final result, after a
+                                passing run (ahb run) and a failing one (tap run)
 =============================== =================================================
 
 The loops that count re-issues keep their lines in way 1. Line ``k`` of such
@@ -257,6 +275,18 @@ every target, redirect, window, fill and miss request. The twelve runs
 simulate about 36,000 core cycles and take about one second together, after a
 build of about 80 seconds.
 
+Register crossing bench
+-----------------------
+
+``make crossing-bench`` (``tb/crossing.sh``, Icarus Verilog) connects the
+AHB-Lite slave to the core's register block through wires with transport
+delays inside the 1,111 ps bound of the crossing. The index takes 50 ps, the
+write flag and data 600 ps, and the request 0, 100, 600 or 1,000 ps. Writes
+of 3 and 7 to BIST_STATUS meet a fabric reset at four edges around the raised
+request, at ten phases of the core clock against ``hclk``, 320 trials in all.
+The bench fails if the core makes any control pulse in them. Plain writes to
+CONTROL come first and must each give their pulse.
+
 Power ratios
 ------------
 
@@ -361,6 +391,15 @@ mispredicted successor. The parity run fetches only the faulty set's own
 line. The fault is permanent, and alternating that line with a line that
 hits in the other way steers every refill into the failing way, so the
 specified design livelocks.
+
+The conflict count sees only pairs used in the cycle in which their pointers
+arrive. A pair that IS saves for a later cycle would be reported as lost, and
+none occurs in the run. The training cases after an idle check stage rely on
+the core reset leaving every replacement bit on way 0. The ready check in
+reset runs only in the resets run, and BIST_RESULT is not checked for
+consistency while busy reads 1. The crossing bench covers the fabric reset
+alone, not the core reset, and on the RTL before the mend it found failures
+with the request's wire at 100 and 600 ps but none at 1,000 ps.
 
 A fill held in the fill register for want of a bank credit while an
 invalidation discards it cannot be made at the pins with a miss waiting. No
