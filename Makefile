@@ -274,13 +274,19 @@ flat-timing-fault:
 # proof seen to fail on a frozen fetch-target queue with its ready threshold moved and on a frozen credit unit
 # that reserves nothing for the held windows
 .PHONY: equiv-change equiv-change-fault
+# The fetch-target queue's frozen copy gets the gate mend made since (the gate also open in every cycle of the
+# core reset), since the queue was changed there on purpose.
 equiv-change:
-	scripts/equiv_change.sh uop_fetch_queue
+	mkdir -p build/equiv
+	git show 40121d2:rtl/uop_fetch_queue.sv | sed 's/(gate_enable),/(gate_enable | !rst_n),/' > build/equiv/queue_mended.sv
+	grep -q "gate_enable | !rst_n" build/equiv/queue_mended.sv
+	scripts/equiv_change.sh uop_fetch_queue build/equiv/queue_mended.sv
 	scripts/equiv_change.sh uop_credit
 
 equiv-change-fault:
 	mkdir -p build/equiv
-	git show 40121d2:rtl/uop_fetch_queue.sv | sed "s/POS_W'(FTQ_DEPTH - 2)/POS_W'(FTQ_DEPTH - 3)/" > build/equiv/frozen_fault.sv
+	git show 40121d2:rtl/uop_fetch_queue.sv | sed "s/POS_W'(FTQ_DEPTH - 2)/POS_W'(FTQ_DEPTH - 3)/; s/(gate_enable),/(gate_enable | !rst_n),/" \
+	  > build/equiv/frozen_fault.sv
 	! grep -q "FTQ_DEPTH - 2" build/equiv/frozen_fault.sv
 	if scripts/equiv_change.sh uop_fetch_queue build/equiv/frozen_fault.sv; then \
 	  echo "the proof passed a changed threshold"; exit 1; fi

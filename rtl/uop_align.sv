@@ -36,7 +36,7 @@ module uop_align
 
   uop_clock_gate u_gate (
     .clk       (clk),
-    .enable    (gate_enable),
+    .enable    (gate_enable | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );

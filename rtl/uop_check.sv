@@ -171,7 +171,7 @@ module uop_check
 
   uop_clock_gate u_gate (
     .clk       (clk),
-    .enable    (gate_enable),
+    .enable    (gate_enable | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
