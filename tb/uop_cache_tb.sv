@@ -2334,6 +2334,10 @@ module uop_cache_tb;
     bit    lost;
     int    delivered_before;
     int    earlier;
+    addr_t pair[$];
+    bit    one_cycle;
+    string left;
+    string credits;
     $display("resets: rst_n, hresetn and trst_n alone in mid-traffic, each followed at once by an access");
     two_bank_loop(loop, 16, 0, 1, 2, 'h7000);
     fill_lines(loop);
@@ -2403,6 +2407,70 @@ module uop_cache_tb;
     stream_for(loop, 20);
     ahb_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after trst_n");
     wait_drained(2000, "reset traffic drain");
+    check_counters(0, 0);
+
+    // shortest core reset, with the check stage idle after deliveries
+    // The two lines are new, so that the younger has no valid pointers and
+    // the predictor stops behind it. A trained loop keeps lookups in flight.
+    pair = '{line_at(4, 20, 'h7200, 0), line_at(5, 21, 'h7201, 3)};
+    fill_lines(pair);
+    redirect(pair[0], make_ptr(pair[0], 0), '{pair[1]});
+    wait_drained(1000, "windows before the one-cycle core reset");
+    step(40);
+    $display("resets: before the one-cycle core reset, history valid %b%b, gate enables check %b align %b fill %b",
+             dut.u_check.history[1].valid, dut.u_check.history[0].valid,
+             dut.u_check.gate_enable, dut.u_align.gate_enable, dut.u_fill_dist.gate_enable);
+    if (dut.u_check.history[0].valid !== 1'b1 || dut.u_check.history[1].valid !== 1'b1)
+      fail("training history not full before the one-cycle core reset");
+    if (dut.u_check.gate_enable !== 1'b0 || dut.u_align.gate_enable !== 1'b0 || dut.u_fill_dist.gate_enable !== 1'b0)
+      fail("clock gates still open before the one-cycle core reset");
+
+    // rst_n is sampled low at exactly one rising edge, so the synchronised
+    // reset is low in one cycle and acts at the edge that ends it
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    step();
+    one_cycle = dut.core_rst_n === 1'b0;
+    step();
+    one_cycle &= dut.core_rst_n === 1'b1 && core_running_next;
+    if (!one_cycle)
+      fail("synchronised core reset not low for exactly one cycle");
+
+    // reset state, in the first cycle after it
+    left = "";
+    if (dut.u_check.history[0].valid !== 1'b0 || dut.u_check.history[1].valid !== 1'b0)
+      left = {left, " history"};
+    if (dut.u_check.hold[0].valid !== 1'b0 || dut.u_check.hold[1].valid !== 1'b0)
+      left = {left, " hold"};
+    if (dut.u_check.window_valid !== 2'b00)
+      left = {left, " window"};
+    if (dut.u_check.tr_valid !== '0)
+      left = {left, " training"};
+    if (dut.u_align.slot_valid !== '0)
+      left = {left, " slots"};
+    if (dut.u_fill_dist.held !== 1'b0)
+      left = {left, " held-fill"};
+    credits = "";
+    for (int b = 0; b < BANKS; b++) begin
+      credits = {credits, $sformatf(" %0d", dut.u_fill_dist.credit[b])};
+      if (dut.u_fill_dist.credit[b] !== FILL_DEPTH)
+        left = {left, $sformatf(" credit%0d", b)};
+    end
+    $display("resets: after the one-cycle core reset, history valid %b%b, hold valid %b%b, window valid %b, training %b, slot valid %b, fill held %b, credits%s (full %0d)",
+             dut.u_check.history[1].valid, dut.u_check.history[0].valid,
+             dut.u_check.hold[1].valid, dut.u_check.hold[0].valid, dut.u_check.window_valid,
+             dut.u_check.tr_valid, dut.u_align.slot_valid, dut.u_fill_dist.held, credits, FILL_DEPTH);
+    if (left != "")
+      fail($sformatf("one-cycle core reset left state behind:%s", left));
+
+    // a fetch target in the first cycle after it
+    earlier = requests_for.exists(pair[0]) ? requests_for[pair[0]] : 0;
+    ft_pending.push_back(pair[0]);
+    wait_drained(1000, "target after the one-cycle core reset");
+    if (!requests_for.exists(pair[0]) || requests_for[pair[0]] == earlier)
+      fail("one-cycle core reset left a valid line behind");
     check_counters(0, 0);
   endtask
 
