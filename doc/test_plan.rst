@@ -129,6 +129,10 @@ training after idle             no re-issue follows a redirect that meets an idl
 held-back request               no request is raised for a wait that a redirect
                                 or an invalidation ends in the cycle in which the
                                 older request is taken (misses run)
+one-cycle core reset            ``rst_n`` low at one edge of ``clk`` after two
+                                deliveries and 40 idle cycles leaves the training
+                                history and the gated valid bits cleared (resets
+                                run, read inside the block)
 BIST_RESULT after a start       captured 4 to 20 ns after a new start, it reads
                                 busy or the previous run's final result, after a
                                 passing run (ahb run) and a failing one (tap run)
@@ -397,7 +401,10 @@ arrive. A pair that IS saves for a later cycle would be reported as lost, and
 none occurs in the run. The training cases after an idle check stage rely on
 the core reset leaving every replacement bit on way 0. The ready check in
 reset runs only in the resets run, and BIST_RESULT is not checked for
-consistency while busy reads 1. The crossing bench covers the fabric reset
+consistency while busy reads 1. The one-cycle core reset catches a missed
+reset only in the training history, since the other gated valid bits are
+already clear once the stage is idle. It does not cover the fetch-target
+queue's gate or an unknown state at power-up, which Verilator cannot show. The crossing bench covers the fabric reset
 alone, not the core reset, and on the RTL before the mend it found failures
 with the request's wire at 100 and 600 ps but none at 1,000 ps.
 

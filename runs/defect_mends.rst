@@ -1,0 +1,98 @@
+Six RTL defects after the freeze
+================================
+
+Six defects were reported after the RTL freeze, each with a case at the ports
+or at one crossing. Each was mended at its cause in 38bc752, and each got a
+case in the testbench or in a directed bench of its crossing (02a963a). Every
+case was first run on the RTL of 7cdd0b4, where it failed, and then on the
+mended RTL, where it passes with the other checks of its run.
+
+Causes and mends
+----------------
+
+``ahb_hreadyout`` was formed as ``ready_q & fabric_rst_n``, so it was low in
+every fabric cycle of the synchronised reset, although AHB-Lite requires it
+high. It is now ``ready_q | !fabric_rst_n``, and ``ahb_hresp`` is held at OKAY
+in the same cycles.
+
+The issue unit counted a conflict only without a squash in the same cycle, so
+CONFLICTS missed every conflict found while CK requested a re-issue. The
+squash term is removed. ``make equiv-reach`` now proves the issue unit equal to
+its frozen copy with the same line changed in the copy.
+
+The check stage's training history is on its gated clock, and the gate's
+enable (registered one cycle ahead) had no term for a redirect at the pins and
+watched only the older history entry for fills. A redirect that met an idle
+stage left the history valid, and a fill sent into a delivered line's set
+while the stage idled was not recorded. The enable now includes
+``redir_valid`` and a possible fill while either history entry is valid.
+
+A held-back miss request was loaded when the older one was taken in the cycle
+in which a redirect (``r+1``) or an invalidation (``v``) ended its wait, since
+``miss_wait`` clears only at the end of that cycle. The load now also needs
+neither ``redirect_first`` nor ``invalidate``.
+
+The register request's write flag, index and write data were cleared by the
+fabric reset while the core could still take the request through its
+synchroniser. With skewed wires the core could take a mixture of old and
+cleared fields, which turned a write to BIST_STATUS into a CONTROL write. The
+fields are now loaded only as the request rises and have no reset. The
+crossing's waiver in the sign-off configuration states the reason that now
+holds.
+
+BIST_RESULT combined the synchronised done with the live pass and fail flags,
+which the sequencer and the collars clear at a new start before the test
+access port sees done fall. The sequencer now keeps a copy of pass and the
+fail flags, loaded at the edge at which done rises and kept through a new
+start and a core reset, and the port reads that copy. The crossing's waiver
+names the copy.
+
+A review of every register on a gated clock, made for the third defect,
+found one more case of its cause. The check, alignment, fill and
+fetch-target gates have registered enables, so the first cycle of a core
+reset was not clocked behind them, although the specification holds every
+gate open while the reset is asserted. A core reset of one cycle therefore
+left the training history valid. Those four gates now take ``gate_enable |
+!rst_n`` (1284458). Nothing else was found exposed, the banks' gates
+included. The review compared the block with a copy whose gates were held
+open, over the twelve runs, 24 more stream seeds and three directed cases.
+
+Cases
+-----
+
+=========================== =========== ====================================================
+case                        run         on 7cdd0b4
+=========================== =========== ====================================================
+ready in reset              resets      ``ahb_hreadyout not high in 5 of the 5 fabric
+                                        cycles`` (power-up), 11 of 11 in mid-traffic
+conflict count              stream      ``CONFLICTS reads 254, 303 conflicts seen at the
+                                        bank ports``
+training after idle         stream      one re-issue after the redirect case and one after
+                                        the fill case
+held-back request           misses      ``miss request ... raised 1 cycles after a redirect
+                                        ended the wait``, and the same after an
+                                        invalidation
+register crossing           crossing    13 of 320 trials made a control pulse (request wire
+                                        at 100 and 600 ps)
+one-cycle core reset        resets      ``one-cycle core reset left state behind: history``
+                                        (on 1284458 with the four enables put back)
+BIST_RESULT after a start   ahb, tap    done 1 with passed 0 at every capture from 4.4 to
+                                        19.9 ns, and the failing macro's flag missing from
+                                        7.5 to 17.7 ns
+=========================== =========== ====================================================
+
+On the mended RTL the twelve runs end ``BENCH PASS`` (``tb/run.sh``, under a
+second of simulation after a build of about 2 minutes 40 s), the stream run reads
+``CONFLICTS reads 303, 303 conflicts``, and the crossing bench ends ``crossing
+PASS`` with 0 of 320 trials failed. ``make four-state`` and ``make
+equiv-reach`` pass.
+
+The case of the training history was first written with the redirect variant
+ahead of the fill variant and passed on the unmended RTL, because the older
+history entry that the first variant leaves behind opens the gate for the
+fills. The fill variant now runs first, right after a core reset.
+
+The same review noted, without a change, that a trained loop whose targets
+stop leaves two windows in the hold, which keeps the check stage's gate open
+(about 2,300 flops clocked) until the next target or redirect. The idle run,
+which has no requests, does not reach that state.

@@ -128,8 +128,8 @@ top and the bench checks on the bank's configuration, the bank's flow
 through placement with its constraint checks in every mode, `signoff run
 --early` on the placed bank and the synthesised top, the floorplan and scan
 check (which must also fail on a copy with a turned macro), the four-state
-simulation on the RTL, and the fault cases of the four-state and combined
-IR checks. It takes about 20 minutes on 8 cores.
+simulation on the RTL, the register crossing bench, and the fault cases of
+the four-state, combined IR and SLVT share checks. It takes about 20 minutes on 8 cores.
 
 | target | what it builds or runs |
 |---|---|
@@ -147,6 +147,8 @@ IR checks. It takes about 20 minutes on 8 cores.
 | `make power-ratios` | standard-cell power of the idle, one-window and full-load runs on the final netlists |
 | `make ir-combined` | the static drop of the top and the bank added, from both sign-off runs |
 | `make check-gating` | the share of flops behind clock gates over both levels |
+| `make slvt-share` | the share of SLVT cells in each level's final netlist, against 35 % |
+| `make crossing-bench` | the AHB-Lite register crossing with skewed wires, against fabric resets during a write |
 | `make equiv-change` | the fetch-target queue and the credit unit, changed after the RTL freeze, each proven equal to its frozen copy by induction |
 | `make equiv-reach` | the issue unit with its pointer select, changed after the RTL freeze, proven equal to its frozen copy over every state reachable from reset (SymbiYosys) |
 | `make lockstep-fill` | the fill register, changed after the RTL freeze, run beside its frozen copy on random traffic (a simulation, not a proof) |
