@@ -339,8 +339,13 @@ lockstep-fill-fault: $(LOCKSTEP)/frozen.sv
 crossing-bench:
 	tb/crossing.sh
 
+# the testbench's probe checks, which read inside the block and so run on the RTL only
+.PHONY: bench-probes
+bench-probes:
+	tb/probes.sh
+
 # the project's own checks that need no layout, each also seen to fail on a bad input
-ci-checks: four-state four-state-fault ir-combined-fault slvt-share-fault crossing-bench
+ci-checks: four-state four-state-fault ir-combined-fault slvt-share-fault crossing-bench bench-probes
 
 # hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics and constraints
 HANDOFF = build/handoff

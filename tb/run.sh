@@ -9,8 +9,9 @@ mkdir -p "$out"
 
 files=$(python3 -c 'import json, os; d = json.load(open(os.environ["design"])); print(" ".join(d["files"] + ["sim/ICGx1_ASAP7_75t_R.sv", "sim/fakeram7_64x256.sv", "sim/fakeregfile_64x64.sv"] + d["bench"]["files"]))')
 
+# shellcheck disable=SC2086
 verilator --binary --timing -j 4 --top-module uop_cache_tb --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD ${BENCH_DEFINES:-} \
   --Mdir "$out/obj" -o uop_cache_tb $files > "$out/build.log" 2>&1 || {
   tail -40 "$out/build.log"
   exit 1

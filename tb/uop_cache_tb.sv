@@ -261,9 +261,11 @@ module uop_cache_tb;
     req_prev_valid = 1'b0;
     oldest_check = 1'b0;
     wait_may_end = 1'b1;
+`ifdef UOP_PROBES
     young_kind = '{YOUNG_NONE, YOUNG_NONE};
     saved_valid = 1'b0;
     redirect_lookup_due = 1'b0;
+`endif
     model.invalidate_begin();
   endfunction
 
@@ -507,6 +509,7 @@ module uop_cache_tb;
     end
   endfunction
 
+`ifdef UOP_PROBES
   // bank conflicts at the bank ports
   // Counted is every cycle in which IS drives the lookup named by pointer 0 of
   // its pair alone, while pointer 1 names the same bank, whether or not CK
@@ -616,6 +619,7 @@ module uop_cache_tb;
       saved_valid = 1'b0;
     end
   endfunction
+`endif
 
   always @(posedge clk) begin
     cycle++;
@@ -640,8 +644,10 @@ module uop_cache_tb;
       track_fills();
       track_miss_requests();
       decoder_step();
+`ifdef UOP_PROBES
       if (!core_in_reset)
         count_conflicts();
+`endif
     end
 
     core_sync = {core_sync[0], rst_n};
@@ -1848,11 +1854,13 @@ module uop_cache_tb;
     wait_drained(2000, "conflict loop training");
     clear_counters();
 
+`ifdef UOP_PROBES
     conflicts_seen = 0;
     pairs_seen = 0;
     singles_seen = 0;
     pairs_unexplained = 0;
     conflict_count_on = 1'b1;
+`endif
     start_loop(loop);
     start = cycle;
     while (cycle - start < 2000) begin
@@ -1867,8 +1875,9 @@ module uop_cache_tb;
     end
     wait_drained(2000, "conflicts during re-issues");
     step(20);
-    conflict_count_on = 1'b0;
 
+`ifdef UOP_PROBES
+    conflict_count_on = 1'b0;
     ahb_read(REG_CONFLICTS, counted);
     $display("stream: CONFLICTS reads %0d, %0d conflicts, %0d pairs and %0d single pointer lookups seen at the bank ports",
              counted, conflicts_seen, pairs_seen, singles_seen);
@@ -1876,6 +1885,9 @@ module uop_cache_tb;
       fail($sformatf("bench lost the pointer pair of %0d lookups at the bank ports", pairs_unexplained));
     if (int'(counted) != conflicts_seen)
       fail($sformatf("CONFLICTS reads %0d, %0d conflicts seen at the bank ports", counted, conflicts_seen));
+`else
+    $display("stream: probe check not compiled in this build (UOP_PROBES undefined): conflict count");
+`endif
   endtask
 
   // Lines Z, A, B and Y lie in four banks and way 0 of fresh sets. Z is
@@ -2417,6 +2429,7 @@ module uop_cache_tb;
     redirect(pair[0], make_ptr(pair[0], 0), '{pair[1]});
     wait_drained(1000, "windows before the one-cycle core reset");
     step(40);
+`ifdef UOP_PROBES
     $display("resets: before the one-cycle core reset, history valid %b%b, gate enables check %b align %b fill %b",
              dut.u_check.history[1].valid, dut.u_check.history[0].valid,
              dut.u_check.gate_enable, dut.u_align.gate_enable, dut.u_fill_dist.gate_enable);
@@ -2424,6 +2437,7 @@ module uop_cache_tb;
       fail("training history not full before the one-cycle core reset");
     if (dut.u_check.gate_enable !== 1'b0 || dut.u_align.gate_enable !== 1'b0 || dut.u_fill_dist.gate_enable !== 1'b0)
       fail("clock gates still open before the one-cycle core reset");
+`endif
 
     // rst_n is sampled low at exactly one rising edge, so the synchronised
     // reset is low in one cycle and acts at the edge that ends it
@@ -2432,6 +2446,7 @@ module uop_cache_tb;
     @(negedge clk);
     rst_n = 1'b1;
     step();
+`ifdef UOP_PROBES
     one_cycle = dut.core_rst_n === 1'b0;
     step();
     one_cycle &= dut.core_rst_n === 1'b1 && core_running_next;
@@ -2464,6 +2479,10 @@ module uop_cache_tb;
              dut.u_check.tr_valid, dut.u_align.slot_valid, dut.u_fill_dist.held, credits, FILL_DEPTH);
     if (left != "")
       fail($sformatf("one-cycle core reset left state behind:%s", left));
+`else
+    step();
+    $display("resets: probe check not compiled in this build (UOP_PROBES undefined): one-cycle core reset state");
+`endif
 
     // a fetch target in the first cycle after it
     earlier = requests_for.exists(pair[0]) ? requests_for[pair[0]] : 0;
