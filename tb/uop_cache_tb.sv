@@ -669,14 +669,6 @@ module uop_cache_tb;
     fabric_reset_edges = hresetn ? 0 : fabric_reset_edges + 1;
   end
 
-  // time of the last BIST start, the core edge that takes the register
-  // block's start pulse
-  real bist_start_ns = -1.0;
-
-  always @(posedge clk)
-    if (dut.u_ctrl.ctl_bist_start === 1'b1)
-      bist_start_ns = $realtime;
-
   // ahb_hreadyout while the slave is held in reset
   // Sampled at the falling edge, in every cycle from the edge at which the
   // synchronised reset takes hold to its release, and reported once a reset.
@@ -906,6 +898,8 @@ module uop_cache_tb;
   endtask
 
   // AHB-Lite master
+  real address_phase_ns = -1.0;
+
   task automatic ahb_transfer(input bit write, input logic [31:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit lost);
     int  waited;
@@ -935,6 +929,7 @@ module uop_cache_tb;
         break;
       end
     end
+    address_phase_ns = $realtime;
 
     @(negedge hclk);
     ahb_hsel = 1'b0;
@@ -2645,34 +2640,43 @@ module uop_cache_tb;
 
   // BIST_RESULT captured by the test access port from 4 to 20 ns after a new
   // run is started through CONTROL. Once done reads 1 the bits are final, so a
-  // capture must read the previous run's final result or busy. The write is
-  // placed from the start latency of the run before, and every capture is
-  // judged, in the range or not.
+  // capture must read the previous run's final result or busy. Every capture
+  // is judged, in the range or not.
+  // The captures are placed from the address phase of the CONTROL write, in
+  // steps of one fabric cycle, because the start is not seen at the pins. The
+  // start is taken 2.5 to 15 ns after the address phase (about 6 ns in the
+  // RTL), so the sweep reaches 4 ns after the earliest start and 20 ns after
+  // the latest.
+  localparam real START_EARLIEST_NS = 2.5;
+  localparam real START_LATEST_NS = 15.0;
+
   task automatic bist_result_after_restart(input logic [47:0] flags, input string what);
     logic [50:0] final_result;
     logic [50:0] result;
     logic [63:0] data;
     logic [31:0] status;
-    real   launch_ns;
-    real   latency_ns;
     real   capture_ns;
-    real   delay_ns;
-    real   target_ns;
-    int    covered[int];
+    real   offset_ns;
+    real   after_write_ns;
+    real   earliest_ns;
+    real   latest_ns;
+    real   previous_ns;
+    real   widest_ns;
     final_result = {flags, flags == '0, 2'b10};
 
-    // a full run from the registers gives the start latency
+    // a full run from the registers, so that the last result is final
     tap_reset();
     tap_instruction(IR_BIST_RESULT);
     model.invalidate_begin();
-    @(posedge hclk);
-    launch_ns = $realtime + FABRIC_PERIOD_PS / 2000.0;
     ahb_write(REG_CONTROL, 32'h2);
-    latency_ns = bist_start_ns - launch_ns;
     bist_wait(status);
 
-    for (int point = 0; point < 9; point++) begin
-      target_ns = 4.0 + 2.0 * point;
+    earliest_ns = 1.0e9;
+    latest_ns = -1.0;
+    previous_ns = -1.0;
+    widest_ns = 0.0;
+    for (int point = 0; point < 20 && latest_ns < START_LATEST_NS + 20.0; point++) begin
+      offset_ns = START_EARLIEST_NS + 1.5 + 2.5 * point;
 
       // four tck cycles in Run-Test/Idle, then Select-DR, Capture-DR and the
       // capture at the following rising edge
@@ -2687,23 +2691,31 @@ module uop_cache_tb;
           tap_shift(1'b0, 51, '0, data);
         end
         begin
-          #(capture_ns - target_ns - latency_ns - FABRIC_PERIOD_PS / 1000.0 - $realtime);
+          // started off the hclk grid, so the address phase falls within
+          // -0.75 and +1.75 ns of its aim
+          #(capture_ns - offset_ns - 2.1 - $realtime);
           ahb_write(REG_CONTROL, 32'h2);
         end
       join
       result = data[50:0];
-      delay_ns = capture_ns - bist_start_ns;
-      $display("%s: BIST_RESULT captured %0.2f ns after the start reads busy %b done %b passed %b flags %h",
-               what, delay_ns, result[0], result[1], result[2], result[50:3]);
-      if (delay_ns >= 4.0 && delay_ns <= 20.0)
-        covered[int'(delay_ns / 2.0)] = 1;
+      after_write_ns = capture_ns - address_phase_ns;
+      $display("%s: BIST_RESULT captured %0.2f ns after the CONTROL write's address phase reads busy %b done %b passed %b flags %h",
+               what, after_write_ns, result[0], result[1], result[2], result[50:3]);
       if (result[0] !== 1'b1 && result !== final_result)
-        fail($sformatf("%s: BIST_RESULT %h captured %0.2f ns after a new start, expected the final %h or busy",
-                       what, result, delay_ns, final_result));
+        fail($sformatf("%s: BIST_RESULT %h captured %0.2f ns after the address phase of a new start, expected the final %h or busy",
+                       what, result, after_write_ns, final_result));
+      if (previous_ns >= 0.0 && after_write_ns - previous_ns > widest_ns)
+        widest_ns = after_write_ns - previous_ns;
+      previous_ns = after_write_ns;
+      if (after_write_ns < earliest_ns)
+        earliest_ns = after_write_ns;
+      if (after_write_ns > latest_ns)
+        latest_ns = after_write_ns;
       bist_wait(status);
     end
-    if (covered.num() < 5)
-      fail($sformatf("%s: captures fell in only %0d of the 2 ns steps from 4 to 20 ns after the start", what, covered.num()));
+    if (earliest_ns > START_EARLIEST_NS + 4.0 || latest_ns < START_LATEST_NS + 20.0 || widest_ns > 2.501)
+      fail($sformatf("%s: captures from %0.2f to %0.2f ns after the address phase in steps up to %0.2f ns, expected %0.1f to %0.1f ns in steps up to 2.5 ns",
+                     what, earliest_ns, latest_ns, widest_ns, START_EARLIEST_NS + 4.0, START_LATEST_NS + 20.0));
   endtask
 
   task automatic test_tap();
