@@ -180,8 +180,6 @@ module uop_cache_tb;
   int           fills_at[int];
   int           req_ready_mode = 1;
   int           req_ready_cycle = -1;
-  bit           req_ready_on_invalidate = 1'b0;
-  int           invalidate_cycle = -1;
   credit_mode_t credit_mode = CREDIT_NOW;
   int           queue_uops = 0;
 
@@ -776,11 +774,7 @@ module uop_cache_tb;
       1: fill_req_ready = 1'b1;
       default: fill_req_ready = 1'($urandom_range(1));
     endcase
-
-    // the bank port marks the invalidation's cycle, whose sample is cycle + 1
-    if (dut.u_bank0.fl_invalidate === 1'b1)
-      invalidate_cycle = cycle + 1;
-    if (cycle == req_ready_cycle || (req_ready_on_invalidate && dut.u_bank0.fl_invalidate === 1'b1))
+    if (cycle == req_ready_cycle)
       fill_req_ready = 1'b1;
     drive_credits();
   end
@@ -1570,9 +1564,10 @@ module uop_cache_tb;
 
   // A second wait for a missing line starts while its first request is held,
   // and a redirect or an invalidation ends it in the cycle in which the first
-  // request is taken. The held-back request must then never be raised.
+  // request is taken. The held-back request must then never be raised. The
+  // invalidation is placed as in the sweep that found its delay.
   task automatic wait_ended_behind_request(input addr_t missing, input addr_t neighbour, input addr_t present,
-                                           input bit by_redirect);
+                                           input bit by_redirect, input int phase_ps = 0, input int invalidated = 0);
     int    start;
     int    ended;
     int    quiet;
@@ -1607,11 +1602,10 @@ module uop_cache_tb;
       quiet = 30;
       step(quiet + 2);
     end else begin
-      req_ready_on_invalidate = 1'b1;
-      invalidate_cycle = -1;
+      align_fabric_phase(phase_ps, "invalidation behind a taken miss request");
+      ended = cycle + invalidated;
+      req_ready_cycle = ended - 1;
       invalidate_by_ahb();
-      req_ready_on_invalidate = 1'b0;
-      ended = invalidate_cycle;
       quiet = 3;
       step(quiet + 2);
     end
@@ -1800,7 +1794,7 @@ module uop_cache_tb;
     // a held-back miss request after the wait has ended
     fill_lines('{line_at(2, 44, 'h3902, 5)});
     wait_ended_behind_request(line_at(6, 44, 'h3900, 3), line_at(6, 44, 'h3901, 4), line_at(2, 44, 'h3902, 5), 1'b1);
-    wait_ended_behind_request(line_at(7, 45, 'h3910, 6), line_at(7, 45, 'h3911, 7), '0, 1'b0);
+    wait_ended_behind_request(line_at(7, 45, 'h3910, 6), line_at(7, 45, 'h3911, 7), '0, 1'b0, phase, invalidated);
   endtask
 
   // The lines that point to line 1 are retrained in the first pass after a
