@@ -122,20 +122,23 @@ conflict count                  CONFLICTS equals the cycles in which a pointer 0
                                 lookup is driven alone while pointer 1 names the
                                 same bank, seen at the bank ports, on a loop of
                                 same-bank neighbours with about one line in six
-                                skipped by the targets (stream run)
+                                skipped by the targets (stream run, probe check)
 training after idle             no re-issue follows a redirect that meets an idle
                                 check stage, nor two fills into a delivered
                                 line's set while the stage idles (stream run)
 held-back request               no request is raised for a wait that a redirect
                                 or an invalidation ends in the cycle in which the
-                                older request is taken (misses run)
+                                older request is taken, with the invalidation
+                                placed as described below (misses run)
 one-cycle core reset            ``rst_n`` low at one edge of ``clk`` after two
                                 deliveries and 40 idle cycles leaves the training
                                 history and the gated valid bits cleared (resets
-                                run, read inside the block)
-BIST_RESULT after a start       captured 4 to 20 ns after a new start, it reads
-                                busy or the previous run's final result, after a
-                                passing run (ahb run) and a failing one (tap run)
+                                run, probe check)
+BIST_RESULT after a start       captured 4 to 20 ns after a new start (placed
+                                from the CONTROL write, as described below), it
+                                reads busy or the previous run's final result,
+                                after a passing run (ahb run) and a failing one
+                                (tap run)
 =============================== =================================================
 
 The loops that count re-issues keep their lines in way 1. Line ``k`` of such
@@ -149,6 +152,22 @@ A re-issue retrains the lines that pointed wrongly, but a lookup that reads
 such a line before its training is written still gets the old pointers. The
 pass after a change of the stream may therefore re-issue as well, and the
 runs count re-issues only from the pass after that.
+
+Two checks read signals inside the block, and a netlist has no such names.
+They are compiled only when ``UOP_PROBES`` is defined and are run on the RTL
+by ``make bench-probes``. Without the define the stream and resets runs make
+every other check and print that their probe check was not compiled.
+
+==================== ========= =====================================================
+check                run       signals read
+==================== ========= =====================================================
+conflict count       stream    the bank ports ``lk_``, ``nl_`` and ``rsp_`` at the
+                               top
+one-cycle core reset resets    the synchronised core reset, the check stage's
+                               history, hold, window and training valids, the slot
+                               valids, the held fill, the fill credits and the gate
+                               enables
+==================== ========= =====================================================
 
 Runs
 ----
@@ -252,17 +271,26 @@ instance to a name such as ``u_u_meta1.u_ram`` and one name must match both
 the RTL and the netlist. The parity fault then lies in set 9 of way 0 in every
 bank, and the tap run must flag the six way 1 metadata macros.
 
-The misses run finds the invalidation's cycle from the block's behaviour.
-The testbench starts each CONTROL write at the same phase of ``hclk`` against
+The misses run finds the invalidation's cycle from the block's behaviour. The
+testbench starts each CONTROL write at the same phase of ``hclk`` against
 ``clk``, so the invalidation reaches the core the same number of cycles after
-the write starts. A waiting miss that gets no fill raises its new request four
-cycles after the invalidation, which places it. A fill taken in that cycle is
-discarded at the pins, and one taken in the cycle before is in the fill
-register when the invalidation arrives. A fill taken one or two cycles after
-it is sent to the bank by the time the re-issue is checked and must cause no
-new request. The older fills of the sweep are written in the two cycles
-before the invalidation or at the end of its own cycle, and the invalidation
-clears their lines with the rest.
+the write starts. A waiting miss that gets no fill raises its new request
+four cycles after the invalidation, which places it for the fill sweep and
+for the held-back request. A fill taken in that cycle is discarded at the
+pins, and one taken in the cycle before is in the fill register when the
+invalidation arrives. A fill taken one or two cycles after it is sent to the
+bank by the time the re-issue is checked and must cause no new request. The
+older fills of the sweep are written in the two cycles before the
+invalidation or at the end of its own cycle, and the invalidation clears
+their lines with the rest.
+
+The start of a BIST run is not seen at the pins, so the ahb and tap runs
+place each BIST_RESULT capture from the address phase of the CONTROL write
+that starts the run. The start is taken from 2.5 to 15 ns after that address
+phase (about 6 ns in the RTL). The captures are stepped by one fabric cycle
+(2.5 ns) from at most 6.5 ns to at least 35 ns after the address phase, so
+they cover 4 to 20 ns after the start at every latency in that range, and the
+run fails when they do not.
 
 The findings R7, R9, R11, R12 and R13 are covered outside the testbench, by
 the four-state simulation, placed timing, global routing, the cell count and
@@ -275,9 +303,12 @@ Running
 and runs every run, or those named on its command line, with logs in
 ``build/bench/``. ``BENCH_DESIGN=designs/uop_bank.json`` selects the bank's
 file list and runs, and ``BENCH_OUT`` another log folder. ``+trace`` prints
-every target, redirect, window, fill and miss request. The twelve runs
-simulate about 36,000 core cycles and take about one second together, after a
-build of about 80 seconds.
+every target, redirect, window, fill and miss request. ``BENCH_DEFINES`` is
+passed to Verilator. ``make bench-probes`` (``tb/probes.sh``) builds with
+``+define+UOP_PROBES`` in ``build/bench/probes`` and runs stream and resets.
+It fails on a build error, a run without ``BENCH PASS`` and a run whose probe
+check did not run. The twelve runs simulate about 36,000 core cycles and take
+about one second together, after a build of about 80 seconds.
 
 Register crossing bench
 -----------------------
@@ -404,9 +435,12 @@ reset runs only in the resets run, and BIST_RESULT is not checked for
 consistency while busy reads 1. The one-cycle core reset catches a missed
 reset only in the training history, since the other gated valid bits are
 already clear once the stage is idle. It does not cover the fetch-target
-queue's gate or an unknown state at power-up, which Verilator cannot show. The crossing bench covers the fabric reset
-alone, not the core reset, and on the RTL before the mend it found failures
-with the request's wire at 100 and 600 ps but none at 1,000 ps.
+queue's gate or an unknown state at power-up, which Verilator cannot show.
+Without ``UOP_PROBES`` the case still resets the core for one cycle and sends
+a fetch target, but it passes on the RTL with the four gate enables reverted.
+The crossing bench covers the fabric reset alone, not the core reset, and on
+the RTL before the mend it found failures with the request's wire at 100 and
+600 ps but none at 1,000 ps.
 
 A fill held in the fill register for want of a bank credit while an
 invalidation discards it cannot be made at the pins with a miss waiting. No
