@@ -96,3 +96,15 @@ The same review noted, without a change, that a trained loop whose targets
 stop leaves two windows in the hold, which keeps the check stage's gate open
 (about 2,300 flops clocked) until the next target or redirect. The idle run,
 which has no requests, does not reach that state.
+
+The first form of the cases read signals inside the block, and the sign-off
+run's design check failed on it (``bench/inside: 42 places``), since the same
+testbench runs on the netlists. The BIST_RESULT and held-back request cases
+now work from the ports alone: the captures step by one fabric cycle from the
+address phase of the starting CONTROL write, and the invalidation's cycle
+comes from the misses run's own sweep. The conflict count and the one-cycle
+core reset read inside the block by nature. They are compiled only with
+``UOP_PROBES`` and run on the RTL by ``make bench-probes``, which CI runs.
+Their failure on the unmended RTL was seen by hand (``probes test=resets:
+BENCH FAIL`` with the four enables put back), and no fault target repeats it
+in CI. Without the probes the one-cycle reset case passes on that RTL.

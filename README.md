@@ -148,6 +148,7 @@ the four-state, combined IR and SLVT share checks. It takes about 20 minutes on 
 | `make ir-combined` | the static drop of the top and the bank added, from both sign-off runs |
 | `make check-gating` | the share of flops behind clock gates over both levels |
 | `make slvt-share` | the share of SLVT cells in each level's final netlist, against 35 % |
+| `make bench-probes` | the testbench runs with the checks that read inside the block (conflict count, one-cycle core reset), on the RTL |
 | `make crossing-bench` | the AHB-Lite register crossing with skewed wires, against fabric resets during a write |
 | `make equiv-change` | the fetch-target queue and the credit unit, changed after the RTL freeze, each proven equal to its frozen copy by induction |
 | `make equiv-reach` | the issue unit with its pointer select, changed after the RTL freeze, proven equal to its frozen copy over every state reachable from reset (SymbiYosys) |
