@@ -560,7 +560,7 @@ BIST
 ~~~~
 
 ``bist_en`` hands all six macros to the collars, and no fill or training is
-written while it is high. ``bist_req``, ``bist_write``, ``bist_addr`` and
+written while it is high or in the cycle after it falls. ``bist_req``, ``bist_write``, ``bist_addr`` and
 ``bist_data`` are registered in cycle ``t`` and drive the macros in ``t+1``. A
 write sets every bit to ``bist_data``. A read's data is compared in ``t+2``
 with all bits equal to ``bist_data``, and a mismatch sets the macro's
