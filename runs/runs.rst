@@ -116,6 +116,11 @@ T46   uop_cache T43, select moved 75 um east  placed       -94.9     -4,837     
 F17   both      B9 and T46 placed             placed, flat -241.2    -125,256   +32.0     n/a      n/a   n/a    n/a
 T43   uop_cache bd94afb, make                 clock tree   -227.3    -27,579    +9.7      n/a      n/a   n/a    n/a
 T43   uop_cache bd94afb, make                 global route -395.8    -134,542   +2.3      0        n/a   n/a    n/a
+B13   uop_bank  1284458, new machine          routed, ECO  +3.0      0.0        +3.0      0        0     24,563 n/a
+T47   uop_cache 1284458, make, on B13         placed       -86.9     -3,101     +8.0      n/a      n/a   46,387 5,854.1
+F18   both      B13 and T47 placed            placed, flat -198.2    n/a        n/a       n/a      n/a   n/a    n/a
+T47   uop_cache 1284458, make, on B13         clock tree   -233.9    -33,108    +9.9      n/a      n/a   n/a    n/a
+T47   uop_cache 1284458, make, on B13         global route -448.0    -135,582   -9.0      0        n/a   n/a    n/a
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -253,6 +258,15 @@ its flat timing, and B12 a scratch bank with the ``lk_`` budget at 830 ps
 and an 80 ps input transition on the loop's pins; none is kept.
 T46 is T43's flow with the select module moved 75 um east after global
 placement (scratch), F17 its flat timing; not kept.
+B13 is the bank rebuilt by ``make`` from an empty build folder on a new
+machine with the RTL of 1284458, whose bank files equal B9's; it repeats
+B9. T47 is the top built by ``make`` on B13's views with the RTL of 1284458
+(the mended defects, ``runs/defect_mends.rst``) and the flow of bd94afb,
+and F18 the flat timing of both placed levels. T47's placement misses the
+placement target by 31 ps on a path that the mends did not touch (bank 3's
+``rsp_hit`` through the issue unit's early terms into its own ``lk_set``),
+where T43 read -48.4 ps; its tree and global route are within 7 and 53 ps of
+T43's, the global route's worst paths again on the fill inputs.
 Hold in the placed
 rows of T17 to T19 is at FF with ideal clocks; in the global-route rows it
 is at FF after repair (``runs/top_backend.rst``).
