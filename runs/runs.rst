@@ -121,6 +121,7 @@ T47   uop_cache 1284458, make, on B13         placed       -86.9     -3,101     
 F18   both      B13 and T47 placed            placed, flat -198.2    n/a        n/a       n/a      n/a   n/a    n/a
 T47   uop_cache 1284458, make, on B13         clock tree   -233.9    -33,108    +9.9      n/a      n/a   n/a    n/a
 T47   uop_cache 1284458, make, on B13         global route -448.0    -135,582   -9.0      0        n/a   n/a    n/a
+T47   uop_cache 1284458, make, on B13         routed       -511.6    -235,954   -10.6     0        64    53,701 n/a
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -266,7 +267,9 @@ and F18 the flat timing of both placed levels. T47's placement misses the
 placement target by 31 ps on a path that the mends did not touch (bank 3's
 ``rsp_hit`` through the issue unit's early terms into its own ``lk_set``),
 where T43 read -48.4 ps; its tree and global route are within 7 and 53 ps of
-T43's, the global route's worst paths again on the fill inputs.
+T43's, the global route's worst paths again on the fill inputs. Its
+routed row is the finishing stage's report on extracted parasitics, with
+the cells of the final netlist (``make slvt-share``).
 Hold in the placed
 rows of T17 to T19 is at FF with ideal clocks; in the global-route rows it
 is at FF after repair (``runs/top_backend.rst``).
@@ -282,4 +285,5 @@ routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6 to B8, S2 to S7), `Top routing and back end <top_backend.rst>`_ (T5 to
 T35, F8, F9, B10, S10, S11), `Slew limit at the bank pins
-<top_slew.rst>`_ (T36 to T46, F10 to F17, B11, B12).
+<top_slew.rst>`_ (T36 to T46, F10 to F17, B11, B12), `Six RTL defects after the
+freeze <defect_mends.rst>`_ (B13, T47, F18, S13, S14).
