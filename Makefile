@@ -243,6 +243,7 @@ ir-combined-fault:
 include scripts/four_state.mk
 include scripts/scan_shift.mk
 include scripts/power_ratios.mk
+include scripts/metal_gaps.mk
 
 # flat timing of both routed levels, each bank copy with its own parasitics, in every mode at SS and FF
 .PHONY: flat-timing flat-timing-fault
@@ -345,7 +346,7 @@ bench-probes:
 	tb/probes.sh
 
 # the project's own checks that need no layout, each also seen to fail on a bad input
-ci-checks: four-state four-state-fault ir-combined-fault slvt-share-fault crossing-bench bench-probes
+ci-checks: four-state four-state-fault ir-combined-fault slvt-share-fault metal-gaps-fault crossing-bench bench-probes
 
 # hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics and constraints
 HANDOFF = build/handoff
@@ -382,4 +383,4 @@ handoff: bank-views-routed $(BANK)/6_final.gds $(CACHE)/6_final.gds \
 signoff:
 	$(MAKE) bank-gds bank-views-routed cache-gds handoff
 	$(MAKE) -k bank-signoff cache-signoff flat-timing four-state-netlist scan-shift-bank scan-shift power-ratios \
-	  ir-combined check-gating slvt-share
+	  ir-combined check-gating slvt-share metal-gaps
