@@ -842,6 +842,16 @@ every 4.736 um, a period that divides the bank pitch, so that a pair
 straddles the centre of every bank, where the grid analysis draws each bank
 pin's current; M8 and M9 straps stand every 5.4 and 6.25 um a rail.
 
+Each M7 strap reaches the rails of its net through a stack of vias at every
+rail that it crosses, and each stack takes M3 to M6 tracks. In the top's
+rows the stacks are removed at the global route wherever the 5 um square
+around a stack holds more than 380 signal pins, because the detailed router
+cannot finish among them where the issue unit's cells are densest. About
+2.5 % of the stacks go, and a rail then runs at most 35 um between two
+stacks. At about 1 uA for each micrometre of rail, a stretch of 33 um drops
+about 4 mV on the M1 and M2 rails, which the grid analysis of the routed top
+includes.
+
 The static drop of 3 % per rail at 1.25 times full-load power is shared as
 1.0 % for the bank and 2.0 % for the top, since the drops of the two levels
 add. Static drop is linear in current, so the limits read 0.8 % for the bank

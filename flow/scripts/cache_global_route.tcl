@@ -14,6 +14,10 @@ set_propagated_clock [all_clocks]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
+# rail stacks out of the densest pin squares, before the router reads its tracks
+source [file join [file dirname [info script]] clear_dense_stacks.tcl]
+clear_dense_stacks $::env(STACK_CLEAR_PINS) $::env(STACK_CLEAR_STRETCH)
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 # 0.25 on every layer, as T8. T8 left M2 at 45 % of its capacity and M7 at 9 %, with long nets into the banks on
 # M2 and M3; two runs that took capacity from M2 and M3 failed: 0.55, 0.35, 0.25 and 0.15 from T8's tree was

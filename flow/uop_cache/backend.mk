@@ -9,7 +9,12 @@
 # T47 the one net over it read 67.7 ps at TT and 92.6 ps at SS, so 75 ps at SS stands for about 55 at TT
 ECO_REPAIR = 0
 ECO_CLOCK_SLEW_SS = 75
+# the global route removes the rail stacks wherever a 5 um square holds more signal pins than STACK_CLEAR_PINS,
+# and stops if a rail is then left without a stack for more than STACK_CLEAR_STRETCH um
+STACK_CLEAR_PINS = 380
+STACK_CLEAR_STRETCH = 35
 CACHE_BACKEND_ORFS = $(CACHE_ORFS) NUM_CORES=8 BANK_DIR=$(CURDIR)/$(BANK_VIEWS) GRT_CRITICAL_NETS_PCT=0 GRT_SETUP_REPAIR=0 \
+  STACK_CLEAR_PINS=$(STACK_CLEAR_PINS) STACK_CLEAR_STRETCH=$(STACK_CLEAR_STRETCH) \
   ECO_REPAIR_TNS_PCT=20 ECO_DROUTE_END_ITER=8 ECO_RESIZE=0 ECO_REPAIR=$(ECO_REPAIR) ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW_SS=$(ECO_CLOCK_SLEW_SS)
 cache_backend_stage = $(CACHE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $@))
 
@@ -24,7 +29,8 @@ $(CACHE)/4_1_cts.odb: $(CACHE)/3_4_place.odb flow/scripts/cache_cts.tcl flow/scr
 # routing
 cache-route: $(CACHE)/5_2_route.odb
 
-$(CACHE)/5_1_grt.odb: $(CACHE)/4_1_cts.odb flow/scripts/cache_global_route.tcl flow/scripts/cell_padding.tcl flow/scripts/move_strip_hold_buffers.tcl $(CACHE_STAGE_DEPS)
+$(CACHE)/5_1_grt.odb: $(CACHE)/4_1_cts.odb flow/scripts/cache_global_route.tcl flow/scripts/cell_padding.tcl flow/scripts/move_strip_hold_buffers.tcl \
+  flow/scripts/clear_dense_stacks.tcl $(CACHE_STAGE_DEPS)
 	$(call cache_backend_stage,cache_global_route)
 
 # the detailed route on twelve threads: on eight it took 2 h 45 min on T8 and over 2 h for three passes on T10,
