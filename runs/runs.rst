@@ -125,6 +125,11 @@ T47   uop_cache 1284458, make, on B13         routed       -511.6    -235,954   
 F19   both      B13 and T47 routed            routed, flat -450.5    -672,162   -26.6     n/a      n/a   n/a    n/a
 T48   uop_cache T47, ECO repair (scratch)     ECO route    n/a       n/a        n/a       0        n/a   n/a    n/a
 T49   uop_cache T48 with neighbours rerouted  routed, ECO  -1,645.4  -444,866   -4.3      0        0     55,190 6,919.0
+B14   uop_bank  1284458, new machine          routed, ECO  +3.0      0.0        +3.0      0        0     24,563 n/a
+T50   uop_cache 2c84a23, make, on B14         placed       -86.9     -3,101     n/a       n/a      n/a   n/a    n/a
+T50   uop_cache 2c84a23, make, on B14         clock tree   -233.9    -33,108    +9.9      n/a      n/a   n/a    n/a
+T50   uop_cache 2c84a23, make, on B14         global route -444.6    -139,638   -1.6      0        n/a   n/a    n/a
+T50   uop_cache 2c84a23, make, on B14         routed       -451.3    -223,350   -17.1     0        2     53,379 6,649.8
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -278,6 +283,13 @@ and T49 are the ECO stage's repair of slew and hold on T47's extracted
 parasitics in a scratch folder; T48's route stopped on DRT-1231 in its
 third pass, and T49's was clean but its rerouted nets took detours, so
 neither is kept (``runs/top_backend.rst``).
+B14 is the bank rebuilt by ``make`` from an empty build folder on another
+new machine with the RTL of 1284458; it repeats B13 in slack, cells and
+area. T50 is ``make`` on B14 with the flow of 2c84a23, whose global route
+removes the rail stacks under the densest pins; its placement and clock
+tree repeat T47's, since no stage before the global route changed. Its
+routed row is the finishing stage's report on extracted parasitics
+(``runs/top_backend.rst``).
 Hold in the placed
 rows of T17 to T19 is at FF with ideal clocks; in the global-route rows it
 is at FF after repair (``runs/top_backend.rst``).
@@ -292,6 +304,6 @@ flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6 to B8, S2 to S7), `Top routing and back end <top_backend.rst>`_ (T5 to
-T35, F8, F9, B10, S10, S11, T48, T49), `Slew limit at the bank pins
+T35, F8, F9, B10, S10, S11, T48 to T50, B14, S16 to S18), `Slew limit at the bank pins
 <top_slew.rst>`_ (T36 to T46, F10 to F17, B11, B12), `Six RTL defects after the
 freeze <defect_mends.rst>`_ (B13, T47, F18, F19, S13, S14).

@@ -9,7 +9,7 @@ BIST collars) is hardened once and placed eight times in the top `uop_cache`,
 whose spine holds the issue loop, the check stage, the crossbars, the
 AHB-Lite registers, the memory BIST sequencer and the test access port.
 
-![The routed top, eight banks about the spine (run T47)](runs/uop_cache_routed.png)
+![The routed top, eight banks about the spine (run T50)](runs/uop_cache_routed.png)
 
 The design is not signed off: the bank is, the top is not.
 
@@ -28,27 +28,23 @@ failed before it (`runs/defect_mends.rst`), and the proofs above run with
 the mends applied to the frozen copies.
 
 The bank, rebuilt by `make` from an empty build folder with the RTL of
-1284458 (B13), is routed to GDS and its whole sign-off run ends SIGNOFF PASS
-(S13, about 19 minutes on three jobs).
+1284458 (B14, equal to B13), is routed to GDS and its whole sign-off run ends
+SIGNOFF PASS (S16, 27 minutes on three jobs).
 
-The top, built by `make` on B13 with the same RTL and the flow of bd94afb
-(T47), is routed to GDS but not clean or closed. It placed at -86.9 ps
-against the placement target of -56 ps, read -233.9 ps after the clock tree
-and -448.0 ps after the global route's repair, with no overflow. Its
-detailed route was written after eleven passes with 64 markers, all in one
-spot of the issue unit at (260 to 280, 140 to 150) um on an M7 strap's via
-stack column, where T24 had 122 of its 132. On extracted parasitics it reads
-setup -511.6 ps at SS (TNS -236.0 ns), worst on the fill inputs, and hold
--10.6 ps at FF. The flat pointer loop misses by 198.2 ps on both placed
-levels (F18) and by 361.9 ps on both routed levels. The top's sign-off S14
-on T47 was run in groups, not as one whole run. It passes every check but
-these: slack, slew, port skew, route markers and LVS shorts in the issue
-unit's spot stay open, and the clock slew (67.7 ps at TT against 60 on two
-pins) and three DRC markers in the same spot failed before they were listed.
-S15, one run of every check but drc on T47 with those rows listed, ended
-SIGNOFF PARTIAL: 23 checks pass, and routing, lvs, slack, clocks and
-electrical stay open (`runs/defect_mends.rst`). `signoff/pending` lists every known miss with its
-figure and cause.
+The top, built by `make` on B14 with the same RTL and the flow of 2c84a23
+(T50), is routed to GDS but not clean or closed. It places at -86.9 ps
+against the placement target of -56 ps and reads -233.9 ps after the clock
+tree and -444.6 ps after the global route's repair, with no overflow. The
+global route removes the rail-to-M7 via stacks where the issue unit's pins
+are densest (1,208 of 48,833 stacks). The detailed route was written after
+eleven passes with 2 shorts, one at the east edge's uop slot pins and one
+against a rail stack at (303.9, 153.4) um. On extracted parasitics it reads
+setup -451.3 ps at SS (TNS -223.4 ns), worst on the pointer loop and the
+fill inputs, and hold -17.1 ps at FF. `make metal-gaps` finds no gap below
+18 nm on M1, M2 or M3 over the whole GDS of either level. The flat pointer
+loop misses by 198.2 ps on both placed levels (F18, whose placement T50
+repeats). `signoff/pending` lists every known miss with its figure and
+cause.
 
 The ECO stage can also repair slew and hold on the routed top's extracted
 parasitics (`ECO_REPAIR = 1` in `flow/uop_cache/backend.mk`). On T47 it
@@ -68,8 +64,8 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, bank | 1.111 ns at SS, 5 % OCV | routed, sign-off: setup +2.9 ps, hold +3.1 ps, every mode and corner | S13 on B13 (1284458) |
-| core clock, top | 1.111 ns at SS, 5 % OCV | T47: routed, extracted -511.6 ps, TNS -236.0 ns, hold -10.6 ps at FF; placed -86.9 ps, TNS -3.1 ns, hold +8.0 ps at FF; after the tree -233.9 ps, hold +9.9 ps; global route -448.0 ps after repair (fill inputs), TNS -135.6 ns, hold -9.0 ps at FF. Earlier: T43 placed -48.4 ps; T24 routed, extracted -426.5 ps, hold -12.8 ps at FF | T47 (1284458, `make`); T43 (bd94afb); T24 (5c1da21 RTL, 28e7b68) |
+| core clock, bank | 1.111 ns at SS, 5 % OCV | routed, sign-off: setup +2.9 ps, hold +3.1 ps, every mode and corner | S16 on B14 and S13 on B13 (1284458) |
+| core clock, top | 1.111 ns at SS, 5 % OCV | T50: routed, extracted -451.3 ps, TNS -223.4 ns, hold -17.1 ps at FF; placed -86.9 ps, TNS -3.1 ns, hold +8.0 ps at FF; after the tree -233.9 ps, hold +9.9 ps; global route -444.6 ps after repair, TNS -139.6 ns, hold -1.6 ps at FF. T47, the same placement and tree routed with every rail stack: extracted -511.6 ps, hold -10.6 ps at FF | T50 (2c84a23, `make`); T47 (1284458) |
 | next-line pointer loop | one cycle | flat, both levels placed: -198.2 ps, bank 3 into bank 3 (wire and repeaters in the top 459.6 ps against 328, select 181.6 against 135, drive into the bank 73.1 against 25, bank mux 199.6 against 60); F15 read -184.1 ps. Flat, both levels routed: -361.9 ps, bank 3 into bank 7, whose macro is clocked 157 ps before bank 3's (T47 and B13); T24 and B9 read -376.9 ps | F18 on B13 and T47 placed (`make cache-flat-timing`, 1284458); `make flat-timing` on T47 and B13 (1284458); F15 (bd94afb) |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
@@ -82,15 +78,15 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | top's own size | about 17,000 cells | 32,105 synthesised, 43,492 placed | T7, 40121d2 |
 | block size | about 185,000 instances | about 162,500 synthesised, about 196,500 with the top placed and the banks routed | B7, T7 |
 | mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20. The two survivors change no port: the AHB-Lite read data's clock gate enable held at 1 only reloads `hrdata` in cycles where AHB-Lite leaves it undefined, and the acknowledge synchroniser's first stage without its reset could only pass a stale acknowledge with a core clock slower than about 1.67 ns (a sweep of fabric resets in a scratch bench found none at 1.111 ns) | signoff mutants on 0f9f8e8 (CI on a clean clone, `build/signoff/ci_cache`), the same two survivors as on 87f8d65 and c7540ef |
-| mutants, bank | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | S13 on B13 (1284458) |
+| mutants, bank | 26 of 30 and 14 of 20 | 27 of 30 and 14 of 20 | S16 on B14 (1284458), as S13 |
 | gate-level simulation | every run on both netlists | 24 of 24 on the bank's synthesised and routed netlists, and 24 of 24 on the top's | S4, d515d46; S5 on T8 |
 | coverage | 90 % of lines and branches | 99.3 % of lines, 95.2 % of branches | signoff coverage on 0f9f8e8 (CI on a clean clone) |
-| static IR drop, bank | 0.8 % at full load (its share of 3 %) | 0.545 % (3.8 mV), an estimate | S13 on B13 (1284458) |
-| bank DRC, LVS, routing | none beyond a stock block's | pass | S13 on B13 (1284458) |
-| bank power | reported beside the limits | 43.0 mW for bank 0 in the full-load run, 39.2 mW of it the macros at the specification's access power; estimates | S13 on B13 (1284458) |
+| static IR drop, bank | 0.8 % at full load (its share of 3 %) | 0.545 % (3.8 mV), an estimate | S16 on B14 (1284458) |
+| bank DRC, LVS, routing | none beyond a stock block's | pass. Gaps below 18 nm on M1 to M3 over the whole GDS (own check, since the deck misses them at short edges): 0 | S16 on B14 (1284458); `make metal-gaps` on B14 |
+| bank power | reported beside the limits | 43.0 mW for bank 0 in the full-load run, 39.2 mW of it the macros at the specification's access power; estimates | S16 on B14 (1284458), as S13 |
 | flops behind clock gates | at least 95 % | 97.74 % over both routed levels (bank 98.4 %, top 91.9 %) | `make check-gating` on T47 and B13 (1284458) |
 | top channels | at most 10 um | 9.792 um | T7 |
-| top routing | no overflow, clean detailed route | T47: global route no overflow (2,156,901 um); detailed route written after eleven passes in 1 h 29 min on twelve threads (peak 23.5 GB) with 64 markers (22 shorts, 27 end-of-line keep-out, 7 metal spacing, 5 end-of-line spacing, 2 cut spacing, 1 corner spacing), all within (260, 140) to (280, 150) um on M2 to M5, 2,064,372 um. T24: global route no overflow, detailed route written after eleven passes with 132 markers, 122 in one spot of the issue unit on an M7 strap's via column. T14: clean after nine passes | T47 (1284458, `make`); T24 (28e7b68); T14 (5c51c9a, e7ac9f6) |
+| top routing | no overflow, clean detailed route | T50: global route no overflow (2,157,623 um) with 1,208 rail stacks removed under the densest pins; detailed route written after eleven passes in 1 h 48 min on twelve threads (peak 23.4 GB) with 2 shorts (M4 at the east edge's uop slot pins, M3 against a rail stack at (303.9, 153.4) um). Gaps below 18 nm on M1 to M3 over the whole GDS: 0. T47, with every rail stack: 64 markers in the issue unit's spot at (263, 141) to (272, 147) um | T50 (2c84a23, `make`; `make metal-gaps`); T47 (1284458) |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,372 to 2,374 (1.001), fabric 57; every chain shifts as traced on the routed top T47 with eight copies of B13 (2,452 s in Icarus) | `make scan-shift-bank` and `make scan-shift` on T47 and B13 routed (1284458) |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the routed top T47 with the routed bank B13, 0 unknown samples with `tck` running and stopped; pass on the RTL | `make four-state-netlist` on T47 and B13 (1284458); `make four-state` in CI |
 | idle power | at most 15 % of full load (standard cells) | 8.6 % (5.32 of 61.96 mW) on T47 and B13, an estimate. T24 and B9 read 8.6 % | `make power-ratios` on T47 and B13 routed (1284458) |
@@ -107,6 +103,16 @@ platform, Yosys, Verilator, Icarus Verilog, KLayout, Tcl with tcllib,
 Python 3 and, outside CI, Rumur (Debian package `rumur`) for the protocol
 models and SymbiYosys with ABC for `make equiv-reach`.
 
+On ASAP7 the sign-off's drc check runs the flow's KLayout deck, whose
+M1.S.1, M2.S.1 and M3.S.1 rules drop every marker that touches an edge of
+36 nm or less, so a gap below the kit's 18 nm at a line end or a jog is not
+reported (the deck finds none of the three gaps in the fault case of `make
+metal-gaps-fault`). The check also reads only a sample of the top's 10 um
+windows. This stays open as a pending row whose reason starts with `tool:`,
+and `make metal-gaps` stands in for it: it measures every gap below 18 nm
+on M1, M2 and M3 over the whole GDS of each level, the top with its banks
+merged in.
+
 ## Use
 
 The test command, which CI runs through `.ci/run`, is
@@ -119,7 +125,7 @@ through placement with its constraint checks in every mode, `signoff run
 --early` on the placed bank and the synthesised top, the floorplan and scan
 check (which must also fail on a copy with a turned macro), the four-state
 simulation on the RTL, the register crossing bench, and the fault cases of
-the four-state, combined IR and SLVT share checks. It takes about 20 minutes on 8 cores.
+the four-state, combined IR, SLVT share and metal gap checks. It takes about 20 minutes on 8 cores.
 
 | target | what it builds or runs |
 |---|---|
@@ -138,6 +144,7 @@ the four-state, combined IR and SLVT share checks. It takes about 20 minutes on 
 | `make ir-combined` | the static drop of the top and the bank added, from both sign-off runs |
 | `make check-gating` | the share of flops behind clock gates over both levels |
 | `make slvt-share` | the share of SLVT cells in each level's final netlist, against 35 % |
+| `make metal-gaps` | every M1, M2 and M3 gap below 18 nm over both levels' whole GDS, at any edge length |
 | `make bench-probes` | the testbench runs with the checks that read inside the block (conflict count, one-cycle core reset), on the RTL |
 | `make crossing-bench` | the AHB-Lite register crossing with skewed wires, against fabric resets during a write |
 | `make equiv-change` | the fetch-target queue and the credit unit, changed after the RTL freeze, each proven equal to its frozen copy by induction |
