@@ -130,6 +130,7 @@ T50   uop_cache 2c84a23, make, on B14         placed       -86.9     -3,101     
 T50   uop_cache 2c84a23, make, on B14         clock tree   -233.9    -33,108    +9.9      n/a      n/a   n/a    n/a
 T50   uop_cache 2c84a23, make, on B14         global route -444.6    -139,638   -1.6      0        n/a   n/a    n/a
 T50   uop_cache 2c84a23, make, on B14         routed       -451.3    -223,350   -17.1     0        2     53,379 6,649.8
+F20   both      B14 and T50 routed            routed, flat -471.3    -709,170   -44.5     n/a      n/a   n/a    n/a
 ===== ========= ============================= ============ ========= ========== ========= ======== ===== ====== ======
 
 Cells and area count placed standard cells without the macros, taps and
@@ -289,7 +290,8 @@ area. T50 is ``make`` on B14 with the flow of 2c84a23, whose global route
 removes the rail stacks under the densest pins; its placement and clock
 tree repeat T47's, since no stage before the global route changed. Its
 routed row is the finishing stage's report on extracted parasitics
-(``runs/top_backend.rst``).
+(``runs/top_backend.rst``). F20 is ``make flat-timing`` on the routed T50
+and B14, func at SS with hold at FF; its pointer loop reads -327.3 ps.
 Hold in the placed
 rows of T17 to T19 is at FF with ideal clocks; in the global-route rows it
 is at FF after repair (``runs/top_backend.rst``).
@@ -304,6 +306,6 @@ flat loop <top_placement.rst>`_ (T1 to T4, F4), `Bank clock tree and
 routing <bank_backend.rst>`_ (B5), `Bank sign-off run <bank_signoff.rst>`_
 (S1), `Bank grid, loop outputs and the ECO stage <bank_closure.rst>`_
 (B6 to B8, S2 to S7), `Top routing and back end <top_backend.rst>`_ (T5 to
-T35, F8, F9, B10, S10, S11, T48 to T50, B14, S16 to S18), `Slew limit at the bank pins
+T35, F8, F9, B10, S10, S11, T48 to T50, B14, F20, S16 to S20), `Slew limit at the bank pins
 <top_slew.rst>`_ (T36 to T46, F10 to F17, B11, B12), `Six RTL defects after the
 freeze <defect_mends.rst>`_ (B13, T47, F18, F19, S13, S14).

@@ -66,14 +66,14 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 |---|---|---|---|
 | core clock, bank | 1.111 ns at SS, 5 % OCV | routed, sign-off: setup +2.9 ps, hold +3.1 ps, every mode and corner | S16 on B14 and S13 on B13 (1284458) |
 | core clock, top | 1.111 ns at SS, 5 % OCV | T50: routed, extracted -451.3 ps, TNS -223.4 ns, hold -17.1 ps at FF; placed -86.9 ps, TNS -3.1 ns, hold +8.0 ps at FF; after the tree -233.9 ps, hold +9.9 ps; global route -444.6 ps after repair, TNS -139.6 ns, hold -1.6 ps at FF. T47, the same placement and tree routed with every rail stack: extracted -511.6 ps, hold -10.6 ps at FF | T50 (2c84a23, `make`); T47 (1284458) |
-| next-line pointer loop | one cycle | flat, both levels placed: -198.2 ps, bank 3 into bank 3 (wire and repeaters in the top 459.6 ps against 328, select 181.6 against 135, drive into the bank 73.1 against 25, bank mux 199.6 against 60); F15 read -184.1 ps. Flat, both levels routed: -361.9 ps, bank 3 into bank 7, whose macro is clocked 157 ps before bank 3's (T47 and B13); T24 and B9 read -376.9 ps | F18 on B13 and T47 placed (`make cache-flat-timing`, 1284458); `make flat-timing` on T47 and B13 (1284458); F15 (bd94afb) |
+| next-line pointer loop | one cycle | flat, both levels placed: -198.2 ps, bank 3 into bank 3 (wire and repeaters in the top 459.6 ps against 328, select 181.6 against 135, drive into the bank 73.1 against 25, bank mux 199.6 against 60). Flat, both levels routed: -327.3 ps, bank 3 into bank 7 (wire and repeaters 482.0 ps, select 223.9, drive 64.7, bank mux 149.3), func setup -471.3 ps at SS, hold -44.5 ps at FF on a fill input. T47 and B13 routed read -361.9 ps | F18 on B13 and T47 placed, which T50 repeats (`make cache-flat-timing`, 1284458); F20, `make flat-timing` on T50 and B14 (2c84a23) |
 | throughput | 2 windows per cycle, pair in different banks | 2.000 | testbench run workload, signoff bench, 40121d2 |
 | bank conflict | at most 1 window lost | 1.000 | testbench run conflict, 40121d2 |
 | redirect latency | at most 6 cycles | 5 | testbench run redirect, 40121d2 |
 | partition utilisation | 54 % | 53.99 % at the floorplan | B7, d515d46 |
 | partition outline | 3:2, pins on the spine edge | die 160.704 x 107.460 um (17,269 um2), core 16,695 um2, 1.50:1, all 1,270 pins on one long edge | B7, d515d46 |
 | top outline | about 2.5:1 | die 693.792 x 302.940 um (210,178 um2), 2.29:1 | T7, d515d46 |
-| SLVT cells | at most 35 % at each level | final netlists: bank 11.6 % (2,856 of 24,563), top 29.8 % (15,988 of 53,701); top placed 29.6 % | `make slvt-share` on B13 and T47 (1284458); T47 placed |
+| SLVT cells | at most 35 % at each level | final netlists: bank 11.6 % (2,856 of 24,563), top 30.1 % (16,084 of 53,379); top placed 29.6 % | `make slvt-share` on B14 and T50 (2c84a23); T47 placed |
 | partition size | about 21,000 cells | 16,301 synthesised, 24,563 routed (`FILL_DEPTH` 6) | B8, b1cbf46 |
 | top's own size | about 17,000 cells | 32,105 synthesised, 43,492 placed | T7, 40121d2 |
 | block size | about 185,000 instances | about 162,500 synthesised, about 196,500 with the top placed and the banks routed | B7, T7 |
@@ -88,11 +88,11 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | top channels | at most 10 um | 9.792 um | T7 |
 | top routing | no overflow, clean detailed route | T50: global route no overflow (2,157,623 um) with 1,208 rail stacks removed under the densest pins; detailed route written after eleven passes in 1 h 48 min on twelve threads (peak 23.4 GB) with 2 shorts (M4 at the east edge's uop slot pins, M3 against a rail stack at (303.9, 153.4) um). Gaps below 18 nm on M1 to M3 over the whole GDS: 0. T47, with every rail stack: 64 markers in the issue unit's spot at (263, 141) to (272, 147) um | T50 (2c84a23, `make`; `make metal-gaps`); T47 (1284458) |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,372 to 2,374 (1.001), fabric 57; every chain shifts as traced on the routed top T47 with eight copies of B13 (2,452 s in Icarus) | `make scan-shift-bank` and `make scan-shift` on T47 and B13 routed (1284458) |
-| four-state after reset | no unknown control output, also with `tck` stopped | pass on the routed top T47 with the routed bank B13, 0 unknown samples with `tck` running and stopped; pass on the RTL | `make four-state-netlist` on T47 and B13 (1284458); `make four-state` in CI |
+| four-state after reset | no unknown control output, also with `tck` stopped | pass on the routed top T50 with the routed bank B14, with `tck` running and stopped; pass on the RTL | `make four-state-netlist` on T50 and B14 (2c84a23); `make four-state` in CI |
 | idle power | at most 15 % of full load (standard cells) | 8.6 % (5.32 of 61.96 mW) on T47 and B13, an estimate. T24 and B9 read 8.6 % | `make power-ratios` on T47 and B13 routed (1284458) |
 | one-window power | at most 60 % of full load (standard cells) | 45.4 % (28.15 mW) on T47 and B13; total with macros 47.2 mW against 109.5 mW at full load (estimates). T24 and B9 read 43.4 % | `make power-ratios` on T47 and B13 routed (1284458) |
 | static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 2.083 % combined (top 1.121 %, bank 0.545 %), estimates on the SRAMs' typical-only power | `make ir-combined` on S13 and S15 (1284458) |
-| sign-off | SIGNOFF PASS at both levels | Bank: SIGNOFF PASS, 28 checks pass and six do not apply (S13). Top: no whole run on the RTL of 1284458. S14 on T47, run in groups, passes size, structure, equiv, rtl, crossings, gatesim (24 of 24), grid, macros, placement, power, ir, corners, parasitics, constrained, exceptions, sdc, lock and levels; slack (setup -511.3 ps at SS, hold -10.6 ps at FF), electrical (1,045 slew pins), port skew (67.8 ps against 55.6), routing (64 markers, 21 shorts) and LVS (7 shorts) stay open; clock slew (67.7 ps at TT against 60) and drc (two M5.S.2, one V4.S.1-2-3) failed, and are now listed; goals and record need a whole run. S15 on T47, every check but drc: SIGNOFF PARTIAL, 23 pass (goals among them), routing, lvs, slack, clocks and electrical open; its figures are in `runs/signoff.csv`. S11 on T24 ended SIGNOFF FAIL | S13 on B13 (1284458, `build/signoff/bank_full`); S14 and S15 on T47 (1284458, `build/signoff/cache_*`, `build/signoff/cache_full`); S11 on T24 (5e6fe6c) |
+| sign-off | SIGNOFF PASS at both levels | Bank: SIGNOFF PASS, 28 checks pass and six do not apply (S16 on B14, as S13 on B13). Top: no whole run on T50. Run in groups on T50: drc passes on the 434 of 2,170 windows that `--seed 1` draws (S17); routing and lvs are open on the route's 2 shorts (S18); slack (setup -451.3 ps at SS, hold -17.1 ps at FF), electrical (932 slew pins at SS) and port skew (73.1 ps against 55.6) are open and the clock slew now passes (S19); grid, power and ir: S20. The other checks last ran on T47 (S14, S15), where all of them passed | S16 on B14 (1284458, `build/signoff/bank_full`); S17 to S20 on T50 (2c84a23, `build/signoff/cache_*`); S14 and S15 on T47 (1284458) |
 
 ## Tools
 
