@@ -43,8 +43,10 @@ setup -451.3 ps at SS (TNS -223.4 ns), worst on the pointer loop and the
 fill inputs, and hold -17.1 ps at FF. `make metal-gaps` finds no gap below
 18 nm on M1, M2 or M3 over the whole GDS of either level. The flat pointer
 loop misses by 198.2 ps on both placed levels (F18, whose placement T50
-repeats). `signoff/pending` lists every known miss with its figure and
-cause.
+repeats) and by 327.3 ps on both routed levels (F20). Judged in groups on
+T50, sign-off's drc passes on the windows that `--seed 1` draws, and
+routing, lvs, slack, electrical and port skew stay open (S17 to S19).
+`signoff/pending` lists every known miss with its figure and cause.
 
 The ECO stage can also repair slew and hold on the routed top's extracted
 parasitics (`ECO_REPAIR = 1` in `flow/uop_cache/backend.mk`). On T47 it
