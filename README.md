@@ -44,8 +44,9 @@ fill inputs, and hold -17.1 ps at FF. `make metal-gaps` finds no gap below
 18 nm on M1, M2 or M3 over the whole GDS of either level. The flat pointer
 loop misses by 198.2 ps on both placed levels (F18, whose placement T50
 repeats) and by 327.3 ps on both routed levels (F20). Judged in groups on
-T50, sign-off's drc passes on the windows that `--seed 1` draws, and
-routing, lvs, slack, electrical and port skew stay open (S17 to S19).
+T50, sign-off's drc passes on the windows that `--seed 1` draws, grid,
+power and ir pass (top drop 1.121 %, as with every stack), and routing,
+lvs, slack, electrical and port skew stay open (S17 to S20).
 `signoff/pending` lists every known miss with its figure and cause.
 
 The ECO stage can also repair slew and hold on the routed top's extracted
@@ -91,10 +92,10 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | top routing | no overflow, clean detailed route | T50: global route no overflow (2,157,623 um) with 1,208 rail stacks removed under the densest pins; detailed route written after eleven passes in 1 h 48 min on twelve threads (peak 23.4 GB) with 2 shorts (M4 at the east edge's uop slot pins, M3 against a rail stack at (303.9, 153.4) um). Gaps below 18 nm on M1 to M3 over the whole GDS: 0. T47, with every rail stack: 64 markers in the issue unit's spot at (263, 141) to (272, 147) um | T50 (2c84a23, `make`; `make metal-gaps`); T47 (1284458) |
 | scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,372 to 2,374 (1.001), fabric 57; every chain shifts as traced on the routed top T47 with eight copies of B13 (2,452 s in Icarus) | `make scan-shift-bank` and `make scan-shift` on T47 and B13 routed (1284458) |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the routed top T50 with the routed bank B14, with `tck` running and stopped; pass on the RTL | `make four-state-netlist` on T50 and B14 (2c84a23); `make four-state` in CI |
-| idle power | at most 15 % of full load (standard cells) | 8.6 % (5.32 of 61.96 mW) on T47 and B13, an estimate. T24 and B9 read 8.6 % | `make power-ratios` on T47 and B13 routed (1284458) |
-| one-window power | at most 60 % of full load (standard cells) | 45.4 % (28.15 mW) on T47 and B13; total with macros 47.2 mW against 109.5 mW at full load (estimates). T24 and B9 read 43.4 % | `make power-ratios` on T47 and B13 routed (1284458) |
-| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 2.083 % combined (top 1.121 %, bank 0.545 %), estimates on the SRAMs' typical-only power | `make ir-combined` on S13 and S15 (1284458) |
-| sign-off | SIGNOFF PASS at both levels | Bank: SIGNOFF PASS, 28 checks pass and six do not apply (S16 on B14, as S13 on B13). Top: no whole run on T50. Run in groups on T50: drc passes on the 434 of 2,170 windows that `--seed 1` draws (S17); routing and lvs are open on the route's 2 shorts (S18); slack (setup -451.3 ps at SS, hold -17.1 ps at FF), electrical (932 slew pins at SS) and port skew (73.1 ps against 55.6) are open and the clock slew now passes (S19); grid, power and ir: S20. The other checks last ran on T47 (S14, S15), where all of them passed | S16 on B14 (1284458, `build/signoff/bank_full`); S17 to S20 on T50 (2c84a23, `build/signoff/cache_*`); S14 and S15 on T47 (1284458) |
+| idle power | at most 15 % of full load (standard cells) | 8.6 % (5.33 of 61.98 mW) on T50 and B14, an estimate. T47 and B13 read 8.6 % | `make power-ratios` on T50 and B14 routed (2c84a23) |
+| one-window power | at most 60 % of full load (standard cells) | 45.5 % (28.19 mW) on T50 and B14; total with macros 47.2 mW against 109.5 mW at full load (estimates). T47 and B13 read 45.4 % | `make power-ratios` on T50 and B14 routed (2c84a23) |
+| static IR drop, both levels | at most 3 % per rail at 1.25 times full load | 2.083 % combined (top 1.121 % with 1,208 rail stacks removed, bank 0.545 %), estimates on the SRAMs' typical-only power | `make ir-combined` on S16 and S20 (T50, 2c84a23) |
+| sign-off | SIGNOFF PASS at both levels | Bank: SIGNOFF PASS, 28 checks pass and six do not apply (S16 on B14, as S13 on B13). Top: no whole run on T50. Run in groups on T50: drc passes on the 434 of 2,170 windows that `--seed 1` draws (S17); routing and lvs are open on the route's 2 shorts (S18); slack (setup -451.3 ps at SS, hold -17.1 ps at FF), electrical (932 slew pins at SS) and port skew (73.1 ps against 55.6) are open and the clock slew now passes (S19); grid, power and ir pass (S20, top drop 1.121 %). The other checks last ran on T47 (S14, S15), where all of them passed | S16 on B14 (1284458, `build/signoff/bank_full`); S17 to S20 on T50 (2c84a23, `build/signoff/cache_*`); S14 and S15 on T47 (1284458) |
 
 ## Tools
 
