@@ -90,7 +90,7 @@ are estimates. Each names the run (see `runs/runs.rst`) and the commit.
 | flops behind clock gates | at least 95 % | 97.74 % over both routed levels (bank 98.4 %, top 91.9 %) | `make check-gating` on T47 and B13 (1284458) |
 | top channels | at most 10 um | 9.792 um | T7 |
 | top routing | no overflow, clean detailed route | T50: global route no overflow (2,157,623 um) with 1,208 rail stacks removed under the densest pins; detailed route written after eleven passes in 1 h 48 min on twelve threads (peak 23.4 GB) with 2 shorts (M4 at the east edge's uop slot pins, M3 against a rail stack at (303.9, 153.4) um). Gaps below 18 nm on M1 to M3 over the whole GDS: 0. T47, with every rail stack: 64 markers in the issue unit's spot at (263, 141) to (272, 147) um | T50 (2c84a23, `make`; `make metal-gaps`); T47 (1284458) |
-| scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,372 to 2,374 (1.001), fabric 57; every chain shifts as traced on the routed top T47 with eight copies of B13 (2,452 s in Icarus) | `make scan-shift-bank` and `make scan-shift` on T47 and B13 routed (1284458) |
+| scan chains | 16 core chains within 10 %, one fabric chain | bank 2,136 and 2,137 flops; top 2,372 to 2,374 (1.001), fabric 57; every chain shifts as traced on the routed top T50 with eight copies of B14 (3,013 s in Icarus) | `make scan-shift-bank` on B13 and `make scan-shift` on T50 and B14 (2c84a23) |
 | four-state after reset | no unknown control output, also with `tck` stopped | pass on the routed top T50 with the routed bank B14, with `tck` running and stopped; pass on the RTL | `make four-state-netlist` on T50 and B14 (2c84a23); `make four-state` in CI |
 | idle power | at most 15 % of full load (standard cells) | 8.6 % (5.33 of 61.98 mW) on T50 and B14, an estimate. T47 and B13 read 8.6 % | `make power-ratios` on T50 and B14 routed (2c84a23) |
 | one-window power | at most 60 % of full load (standard cells) | 45.5 % (28.19 mW) on T50 and B14; total with macros 47.2 mW against 109.5 mW at full load (estimates). T47 and B13 read 45.4 % | `make power-ratios` on T50 and B14 routed (2c84a23) |
